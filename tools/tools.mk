@@ -1,0 +1,24 @@
+# Tool commands for the Makefile: synthesis by gatesyn, layout by laypnr
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+# $(call synth_run,log): runs tools/synth.tcl with the SYNTH_* variables of
+# the recipe's environment.
+synth_run = $(GATESYN) tools/synth.tcl > $(1) 2>&1
+
+# $(call pnr_run,log,script): one layout stage, ending when the script ends
+pnr_run = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(2) > $(1) 2>&1
+
+# Libraries as synthesis reads them: standard cells of the slow corner, LVT
+# first since the first file sets the units, and the macros last
+synth_liberty = $(foreach vt,LVT RVT SLVT, \
+  $(OBJECTS_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+  $(OBJECTS_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+  $(OBJECTS_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+  $(OBJECTS_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Files whose content decides a synthesis or layout run
+synth_inputs = tools/synth.tcl tools/tools.mk
+pnr_inputs = tools/tools.mk
