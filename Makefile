@@ -1,0 +1,149 @@
+# Ankaa-KF implementation flow
+
+THREADS ?= 8
+BUILD = build
+FINAL = $(BUILD)/final
+FINAL_PATCH ?= eco/bend_filter.patch
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export OBJECTS_DIR = $(BUILD)/flow/platform
+export CORNER ?= SS
+
+# Cells kept out of synthesis and repair: the platform's small cells, which
+# crowd pin access, flops without a scan twin, and the scan flops and clock
+# gates, which only the scan swap and the RTL's wrappers place.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*
+
+include tools/tools.mk
+
+.PHONY: all placed final.placed
+all: placed
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# A stage runs again only when the stamp of its inputs changes. The stamp is
+# rewritten only when the sum of the inputs' content differs, so dates alone
+# never start a run.
+
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,file,inputs,words)
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ---------------------------------------------------------------------------
+# Platform copies
+# The platform's packed Liberty files are unpacked once for the flow.
+
+packed_liberty = $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT, \
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
+platform_copies = $(addprefix $(OBJECTS_DIR)/,$(packed_liberty))
+
+$(OBJECTS_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@.part
+	mv $@.part $@
+
+# ---------------------------------------------------------------------------
+# Final revision sources
+# The bend filter is applied as a patch to a copy of the RTL.
+
+rtl_files = $(wildcard rtl/*.sv)
+
+$(FINAL)/src.stamp: FORCE
+	$(call stamp,$@,$(rtl_files) $(wildcard $(FINAL_PATCH)),$(FINAL_PATCH))
+
+$(FINAL)/src/.patched: $(FINAL)/src.stamp
+	@test -f $(FINAL_PATCH) || { echo "missing $(FINAL_PATCH)"; exit 1; }
+	rm -rf $(FINAL)/src
+	mkdir -p $(FINAL)/src
+	cp -r rtl $(FINAL)/src/
+	if [ -s $(FINAL_PATCH) ]; then patch -p1 -s -d $(FINAL)/src < $(FINAL_PATCH); fi
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Levels
+# $(call level_rules,target prefix,level,revision folder,RTL folder,source stamp)
+# gives the targets PREFIXLEVEL.synth, .floorplan, .place and .views, built in
+# REVISION/LEVEL. A top reads its partitions' views from the same revision.
+
+blocks_ankaa_kf = kf_accum kf_pairing
+
+define level_rules
+$(1)$(2).synth: $(3)/$(2)/1_synth.v
+$(1)$(2).floorplan: $(3)/$(2)/2_floorplan.odb
+$(1)$(2).place: $(3)/$(2)/3_place.odb
+$(1)$(2).views: $(3)/$(2)/views/$(2)_SS.lib
+.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).views $(1)$(2).check
+
+# Synthesis
+$(3)/$(2)/1_synth.stamp: FORCE $(5) $(foreach block,$(blocks_$(2)),$(3)/$(block)/views.stamp)
+	$$(call stamp,$$@,$(5) $(if $(5),,$(rtl_files)) constraints/$(2).func.sdc $(synth_inputs) \
+	  $(foreach block,$(blocks_$(2)),$(3)/$(block)/views.stamp),$(DONT_USE_CELLS))
+
+$(3)/$(2)/1_synth.v: $(3)/$(2)/1_synth.stamp | $(platform_copies) $(if $(5),$(FINAL)/src/.patched) \
+  $(foreach block,$(blocks_$(2)),$(3)/$(block)/views/$(block)_SS.lib)
+	@mkdir -p $(3)/$(2)/logs
+	SYNTH_TOP=$(2) SYNTH_NETLIST=$(3)/$(2)/1_synth.v.part SYNTH_REPORTS=$(3)/$(2)/reports/synth \
+	SYNTH_THREADS=$(THREADS) SYNTH_SDC=constraints/$(2).func.sdc \
+	SYNTH_SOURCES="$$$$(ls $(4)/kf_pkg.sv; ls $(4)/*.sv | grep -v /kf_pkg.sv)" \
+	SYNTH_LIBERTY="$(synth_liberty)" \
+	SYNTH_MACRO_LIBERTY="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(foreach block,$(blocks_$(2)),$(3)/$(block)/views/$(block)_SS.lib)" \
+	SYNTH_BLACKBOXES="$(blocks_$(2))" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	$$(call synth_run,$(3)/$(2)/logs/1_synth.log)
+	mv $(3)/$(2)/1_synth.v.part $(3)/$(2)/1_synth.v
+
+# Floorplan
+$(3)/$(2)/2_floorplan.stamp: FORCE $(3)/$(2)/1_synth.stamp
+	$$(call stamp,$$@,$(3)/$(2)/1_synth.stamp flow/stages/floorplan.tcl flow/common.tcl flow/pins.tcl \
+	  flow/scan_swap.tcl flow/partition_grid.tcl flow/report.tcl \
+	  $(wildcard flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl flow/$(2)/grid.tcl) \
+	  constraints/$(2).func.sdc $(pnr_inputs),$(DONT_USE_CELLS))
+
+$(3)/$(2)/2_floorplan.odb: $(3)/$(2)/2_floorplan.stamp | $(3)/$(2)/1_synth.v
+	@mkdir -p $(3)/$(2)/logs
+	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/2_floorplan.log,flow/stages/floorplan.tcl)
+
+# Placement
+$(3)/$(2)/3_place.stamp: FORCE $(3)/$(2)/2_floorplan.stamp
+	$$(call stamp,$$@,$(3)/$(2)/2_floorplan.stamp flow/stages/place.tcl flow/common.tcl \
+	  flow/scan_stitch.tcl flow/report.tcl flow/$(2)/setup.tcl constraints/$(2).func.sdc $(pnr_inputs),)
+
+$(3)/$(2)/3_place.odb: $(3)/$(2)/3_place.stamp | $(3)/$(2)/2_floorplan.odb
+	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/3_place.log,flow/stages/place.tcl)
+
+# Abstract views for the top, the slow corner last
+$(3)/$(2)/views.stamp: FORCE $(3)/$(2)/3_place.stamp
+	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/views.tcl flow/common.tcl $(pnr_inputs),)
+
+$(3)/$(2)/views/$(2)_SS.lib: $(3)/$(2)/views.stamp | $(3)/$(2)/3_place.odb
+	for corner in FF TT SS; do \
+	  CORNER=$$$$corner DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	  $$(call pnr_run,$(3)/$(2)/logs/views_$$$$corner.log,flow/stages/views.tcl) || exit 1; \
+	done
+
+# Floorplan and scan targets of the placed design
+$(1)$(2).check: $(3)/$(2)/3_place.odb
+	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) \
+	$$(call pnr_run,$(3)/$(2)/logs/check_floorplan.log,flow/check_floorplan.tcl) \
+	  || { grep FAIL $(3)/$(2)/logs/check_floorplan.log | head -20; exit 1; }
+	@tail -1 $(3)/$(2)/logs/check_floorplan.log
+endef
+
+$(foreach level,kf_accum kf_pairing ankaa_kf,$(eval $(call level_rules,,$(level),$(BUILD),rtl,)))
+$(foreach level,kf_accum kf_pairing ankaa_kf,$(eval $(call level_rules,final.,$(level),$(FINAL),$(FINAL)/src/rtl,$(FINAL)/src.stamp)))
+
+placed: kf_accum.place kf_pairing.place ankaa_kf.place
+final.placed: final.kf_accum.place final.kf_pairing.place final.ankaa_kf.place
+.PHONY: checked final.checked
+checked: kf_accum.check kf_pairing.check ankaa_kf.check
+final.checked: final.kf_accum.check final.kf_pairing.check final.ankaa_kf.check

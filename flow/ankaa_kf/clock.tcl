@@ -1,0 +1,7 @@
+# ankaa_kf clock tree settings
+
+# Clock wires are estimated on M5, where the tree is routed, rather than at
+# the platform's default, which is about 2.7 times the resistance.
+set_wire_rc -clock -layer M5
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -1,0 +1,1 @@
+# ECO edits on the routed ankaa_kf database. The frozen revision has none.

@@ -1,0 +1,49 @@
+# Shared set-up of every stage: platform views and the design
+
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+file mkdir $reports
+
+source flow/$design/setup.tcl
+
+# Liberty of one corner, LVT first
+# The packed files of the platform are read from unpacked copies in the
+# build folder.
+set objects $::env(OBJECTS_DIR)
+foreach vt {LVT RVT SLVT} {
+  read_liberty $objects/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib
+  read_liberty $objects/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
+  read_liberty $objects/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib
+  read_liberty $objects/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+foreach block $blocks {
+  read_liberty $::env(VIEWS_DIR)/$block/views/${block}_$corner.lib
+}
+
+# Design: a netlist with the LEF views, or an earlier stage's database
+if {[file extension $input] eq ".v"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  foreach block $blocks {
+    read_lef $::env(VIEWS_DIR)/$block/views/$block.lef
+  }
+  read_verilog $input
+  link_design $design
+} else {
+  read_db $input
+}
+
+source $platform/setRC.tcl
+
+# Repairs add no SLVT cells, so that a level keeps the SLVT share of its
+# synthesis, which stays under the 25% limit.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use *_ASAP7_75t_SL

@@ -1,0 +1,18 @@
+# Abstract views of a placed partition for the top: LEF once, and Liberty
+# for the corner of this session alone, since a session with several
+# corners gives every view the slow clock-to-output
+
+set input $::env(RESULTS_DIR)/3_place.odb
+source flow/common.tcl
+read_sdc $sdc
+
+set views $results/views
+file mkdir $views
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib.part
+file rename -force $views/${design}_$corner.lib.part $views/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
