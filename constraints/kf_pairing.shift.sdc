@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Boundary drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # On-chip variation
@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk]
 
 # Every port
 # In shift every port takes 40% of the period, as at the top.
-set inputs [all_inputs -no_clocks]
+set inputs [all_inputs]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]

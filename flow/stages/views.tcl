@@ -6,6 +6,10 @@ set input $::env(RESULTS_DIR)/3_place.odb
 source flow/common.tcl
 read_sdc $sdc
 
+# The clock port's boundary driver would be counted into every arc of the
+# timing model, although the top's own tree drives this pin
+set_drive 0 [get_ports clk]
+
 set views $results/views
 file mkdir $views
 

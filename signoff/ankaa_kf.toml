@@ -1,0 +1,35 @@
+include = "signoff/ankaa_kf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ankaa_kf/1_synth.v"
+def = "build/ankaa_kf/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ankaa_kf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ankaa_kf.shift.sdc"]
+
+[[macro]]
+name = "kf_accum"
+lef = "build/kf_accum/views/kf_accum.lef"
+lib = { slow = "build/kf_accum/views/kf_accum_SS.lib", typical = "build/kf_accum/views/kf_accum_TT.lib", fast = "build/kf_accum/views/kf_accum_FF.lib" }
+
+[[macro]]
+name = "kf_pairing"
+lef = "build/kf_pairing/views/kf_pairing.lef"
+lib = { slow = "build/kf_pairing/views/kf_pairing_SS.lib", typical = "build/kf_pairing/views/kf_pairing_TT.lib", fast = "build/kf_pairing/views/kf_pairing_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
