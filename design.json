@@ -77,7 +77,8 @@
    "+test=overflow",
    "+test=random +seed=1",
    "+test=bend"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/kf_model.sv",

@@ -68,7 +68,8 @@
    "+test=random +seed=1",
    "+test=bend"
   ],
-  "instance": "dut.u_accum0"
+  "instance": "dut.u_accum0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/kf_model.sv",
