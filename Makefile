@@ -147,3 +147,33 @@ final.placed: final.kf_accum.place final.kf_pairing.place final.ankaa_kf.place
 .PHONY: checked final.checked
 checked: kf_accum.check kf_pairing.check ankaa_kf.check
 final.checked: final.kf_accum.check final.kf_pairing.check final.ankaa_kf.check
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# The sign-off command judges the sources at every level, the mutants at the
+# top, and the constraints and taps of each placed level; the floorplan check
+# holds the placed designs to the floorplan and scan targets.
+
+SIGNOFF ?= signoff
+CI = $(BUILD)/ci
+levels = kf_accum kf_pairing ankaa_kf
+
+.PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check
+ci: ci.function ci.mutants ci.early ci.check
+
+ci.function:
+	for level in $(levels); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI)/$$level.function || exit 1; \
+	done
+
+ci.mutants: ci.function
+	$(SIGNOFF) run signoff/ankaa_kf.toml --only mutants --out $(CI)/mutants
+
+ci.flow: placed final.placed
+
+ci.early: ci.flow
+	for level in $(levels); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def --out $(CI)/$$level.early || exit 1; \
+	done
+
+ci.check: ci.flow checked final.checked

@@ -83,7 +83,9 @@
  "spec": "doc/interface.rst",
  "model": "model/kf_model.sv",
  "macros": [
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "kf_accum",
+  "kf_pairing"
  ],
  "platform": "asap7",
  "flow": {
