@@ -67,8 +67,8 @@ id       8:0     stub ID within the event
 =======  ======  =========================================
 
 The inner stream carries layers 1 to 3 and the outer stream layers 4 to 6. A
-stub whose layer does not belong to its stream is buffered and broadcast but
-votes in no column. The block does not check the IDs; the router numbers an
+stub whose layer does not belong to its stream is buffered, broadcast and
+counted like any other stub, but votes in no column. The block does not check the IDs; the router numbers an
 event's stubs.
 
 Event framing
@@ -83,7 +83,9 @@ event's stubs may start in the following cycle.
 The router sends one event every 648 cycles, with at most 512 stubs a stream
 in an event. Within these rules nothing is lost. Beyond them:
 
-* A 513th and later stub of a stream in one event is dropped.
+* A 513th and later stub of a stream in one event is dropped. Every stub
+  that reaches the input register counts toward the 512, taken or not, and
+  the count restarts at every ``stub_last``.
 * A stub is dropped when its stream's buffer holds more than 78 entries, so
   that there is always room for the event's end.
 * A ``stub_last`` whose entry does not fit into both buffers (a buffer holds
@@ -91,8 +93,12 @@ in an event. Within these rules nothing is lost. Beyond them:
 * Every stub is dropped while the block is not accepting events (see ENABLE
   below).
 
-Dropped stubs are counted in ``DROP_INNER`` and ``DROP_OUTER``, and dropped
-``stub_last`` beats in ``DROP_EVENTS``. Stubs that arrive while the core is
+Dropped stubs are counted in ``DROP_INNER`` and ``DROP_OUTER``.
+``DROP_EVENTS`` counts every ``stub_last`` that does not end a processed
+event: one that arrives while the block is not accepting (including the one
+at which acceptance starts after ENABLE is set) and one that does not fit the
+buffers. A ``stub_last`` dropped for lack of room leaves its event open and
+does not sample ENABLE. Stubs that arrive while the core is
 in reset are dropped and not counted, because the counters are in reset too.
 
 Stub buffer and broadcast
@@ -167,7 +173,8 @@ peaks of an event; later ones are dropped and counted on the done beat
 
 After a core reset the banks run a clear pass of 64 cycles that only writes
 zero. It makes no peak and no done beat. The partition reports
-``accum_busy`` during it.
+``accum_busy`` during it. The clear pass holds no event, so the partition
+reports ``accum_empty`` and ``STATUS.IDLE`` can be 1 while it runs.
 
 Pairing
 -------
@@ -210,7 +217,9 @@ bits     width  field
 =======  =====  ==================================================
 
 Column fields are ``clog2(4 * COLUMNS)`` bits wide. The format above is for
-``COLUMNS`` = 8.
+``COLUMNS`` = 8 and fills 96 bits for ``COLUMNS`` = 5 to 8. The pairing RTL
+stops at elaboration for other settings. The tag is taken from the outer done
+beat of partition 0; all four carry the same tag.
 
 Candidates of an event leave in any order; the order is free. After the
 event's last candidate, ``cand_last`` is high for one cycle with
@@ -249,7 +258,8 @@ end of the handshake is reset by ``presetn`` synchronized into ``clk``. It
 decides whether an access is performed or refused and returns that with the
 acknowledge.
 
-An access is refused (``pslverr`` = 1, nothing changes, ``prdata`` = 0) when:
+``prdata`` is zero for writes and refused accesses. An access is refused
+(``pslverr`` = 1, nothing changes) when:
 
 * the core is in reset when the request reaches the ``clk`` domain,
 * the address is not mapped, or not word aligned,
@@ -291,7 +301,11 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are independent. Each is synchronized in its own
-domain, and every flop is reset synchronously.
+domain, and every flop is reset synchronously, so each reset must be held
+for at least five edges of its own clock (``rst_n``) or three (``presetn``)
+with that clock running. A shorter ``presetn`` pulse can reset the ``clk``
+end of the handshake alone, and a pending access may then be performed
+twice.
 
 =====================================  =========================================
 event                                  outcome
@@ -429,8 +443,10 @@ for the stub's layer. There is one window for each global column and layer:
 
 ``0x400 + 0x200 * p + 0x20 * k + 4 * (L - 1)`` for partition ``p``, local
 column ``k`` and layer ``L`` (1 to 6). Bits [3:0] hold LOW and [11:8] HIGH;
-the stub votes when ``LOW <= bend <= HIGH``. The reset value is 0x0F00, which
-passes every bend. Other addresses in 0x400 to 0xBFC are unmapped. In the
+the stub votes when ``LOW <= bend <= HIGH``, so LOW above HIGH closes the
+window. The reset value is 0x0F00, which passes every bend. A window is
+mapped when ``paddr[11:9]`` is 2 to 5, ``paddr[8:5]`` is below ``COLUMNS``,
+``paddr[4:2]`` is below 6 and the address is word aligned. Other addresses in 0x400 to 0xBFC are unmapped. In the
 base revision the whole range is unmapped.
 
 SRAM and wrappers

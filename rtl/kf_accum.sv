@@ -334,13 +334,25 @@ module kf_accum #(
                 | inner_clock_on | outer_clock_on | sequencer_active
                 | result_valid | inner_holding | outer_holding;
 
+  // The clear pass after reset holds no event, so the partition reads as
+  // empty during it and for the few cycles its last writes take to leave
+  // the bank pipelines. Configuration can then be written right after reset.
+  logic [3:0] clear_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_tail <= 4'b1111;
+    else
+      clear_tail <= {clear_tail[2:0], clearing};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       accum_busy <= 1'b1;
       accum_empty <= 1'b0;
     end else begin
       accum_busy <= clearing | inner_full | outer_full;
-      accum_empty <= !arriving & !occupied;
+      accum_empty <= !arriving & (!occupied | (|clear_tail));
     end
   end
 

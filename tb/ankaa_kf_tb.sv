@@ -899,6 +899,9 @@ module ankaa_kf_tb;
         access(1, ADDR_CTRL, 1, read_data, error, done, 1);
       end
     join
+    // The clear pass holds no event, so a configuration write right after the reset is performed
+    access(1, ADDR_THRESH, 32'h0000_0102, read_data, error, done, 0, 0);
+    check_register(ADDR_THRESH);
     access(1, ADDR_CTRL, 1, read_data, error, done, 0, 0);
     check_register(ADDR_CTRL);
     write_register(ADDR_CTRL, 0);
