@@ -1,8 +1,9 @@
-// Stub buffer of one stream: a circular register file behind a registered
-// head entry. The head is refilled from the file, or straight from the input
-// when the file is empty, so an empty buffer passes an entry in one cycle and
-// the file's read mux never drives the broadcast directly. Each file entry
-// has its own clock gate, opened when the input stage offers an entry.
+// Stub buffer of one stream: a shifting queue whose entry 0 is the head.
+// A pop moves every occupied entry one place toward the head, and a push
+// writes the first free entry after that move, so each entry only ever takes
+// its neighbour or the input and no wide read mux exists. An empty buffer
+// passes an entry in one cycle. Only entries that move or take the input
+// see a clock edge.
 module kf_stub_buffer #(
   parameter int WIDTH = 56,
   parameter int DEPTH = 80
@@ -26,71 +27,74 @@ module kf_stub_buffer #(
   localparam logic [COUNT_W-1:0] STUB_LIMIT = COUNT_W'(DEPTH - 2);
   localparam logic [COUNT_W-1:0] END_LIMIT = COUNT_W'(DEPTH - 1);
 
-  // The file has DEPTH entries although at most DEPTH - 1 wait behind the
-  // head. The slot under the write pointer is therefore always free, and it
-  // is written on every offer, taken or not, so that the gate enables come
-  // straight from the input registers. The pointer moves only on a store.
-  logic [DEPTH-1:0]            write_slot;
-  logic [DEPTH-1:0]            read_slot;
-  logic [COUNT_W-1:0]          stored;
+  logic [DEPTH-1:0]            valid;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [DEPTH:0]              first_free;
+  logic [DEPTH-1:0]            target;
   logic [COUNT_W-1:0]          count;
-  logic [DEPTH-1:0][WIDTH-1:0] selected;
-  logic [WIDTH-1:0]            file_head;
-  logic                        head_free;
-  logic                        refill;
-  logic                        bypass;
-  logic                        store;
   logic                        grow;
   logic                        shrink;
 
-  assign head_free = ~head_valid | pop;
-  assign refill = head_free & (stored != '0);
-  assign bypass = head_free & (stored == '0) & push;
-  assign store = push & ~bypass;
+  // First free entry, before and after this cycle's pop
+  assign first_free[0] = ~valid[0];
+  for (genvar i = 1; i < DEPTH; i++) begin : gen_free
+    assign first_free[i] = ~valid[i] & valid[i-1];
+  end
+  assign first_free[DEPTH] = valid[DEPTH-1];
 
-  // File entries
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_target
+    assign target[i] = pop ? first_free[i+1] : first_free[i];
+  end
+
+  // Entries
+  // The target entry is written on every offer, taken or not, so that its
+  // gate opens from the input registers; an entry written without a push
+  // stays invalid and its data is never read.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic             entry_clk;
-    logic [WIDTH-1:0] entry;
+    logic             write;
+    logic             shift;
+    logic [WIDTH-1:0] behind;
+
+    assign write = offer & target[i];
+    if (i == DEPTH - 1) begin : gen_last
+      assign shift = 1'b0;
+      assign behind = '0;
+    end else begin : gen_inner
+      assign shift = pop & valid[i+1];
+      assign behind = entry[i+1];
+    end
 
     kf_clock_gate u_gate (
       .clk(clk),
-      .enable(offer & write_slot[i]),
+      .enable(write | shift),
       .reset(1'b0),
       .test_enable(scan_en),
       .gclk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_data;
+      if (write)
+        entry[i] <= push_data;
+      else
+        entry[i] <= behind;
     end
-
-    assign selected[i] = {WIDTH{read_slot[i]}} & entry;
   end
 
-  // Read mux on the one-hot read pointer
-  always_comb begin
-    file_head = '0;
-    for (int i = 0; i < DEPTH; i++)
-      file_head = file_head | selected[i];
-  end
-
-  // Pointers
+  // Occupancy
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_slot <= DEPTH'(1);
-      read_slot <= DEPTH'(1);
-      stored <= '0;
-    end else begin
-      if (store)
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      if (refill)
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-      stored <= stored + COUNT_W'(store) - COUNT_W'(refill);
-    end
+    if (reset)
+      valid <= '0;
+    else if (pop)
+      valid <= ({1'b0, valid[DEPTH-1:1]}) | (target & {DEPTH{push}});
+    else
+      valid <= valid | (target & {DEPTH{push}});
   end
 
-  // Occupancy and room flags
+  assign head_valid = valid[0];
+  assign head_data = entry[0];
+
+  // Room flags
   // The flags are registered from the count and this cycle's push and pop,
   // so the acceptance rules start from flops.
   assign grow = push & ~pop;
@@ -114,21 +118,6 @@ module kf_stub_buffer #(
         end_room <= count <= END_LIMIT;
       end
     end
-  end
-
-  // Head entry
-  always_ff @(posedge clk) begin
-    if (reset)
-      head_valid <= 1'b0;
-    else if (head_free)
-      head_valid <= refill | bypass;
-  end
-
-  always_ff @(posedge clk) begin
-    if (refill)
-      head_data <= file_head;
-    else if (bypass)
-      head_data <= push_data;
   end
 
 endmodule
