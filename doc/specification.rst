@@ -154,7 +154,16 @@ event's end, and in that time a stream can deliver at most 64 stubs, so the
 backlog never exceeds 64. It drains in the stream's idle cycles, and every
 slot has at least 648 - 512 = 136 of them. We add one entry for the event's
 end and round up to 80, which leaves 15 entries for a short ``accum_busy``
-hold. When a buffer is empty a stub passes through in one cycle. The drop
+hold. When a buffer is empty a stub passes through in one cycle.
+
+Each buffer is a shifting queue whose first entry is the head. A pop moves
+every occupied entry one place forward and a push writes the first free
+entry after that move, so an entry only ever takes its neighbour or the
+input. A register file with an 80-way read mux was tried first and missed
+the clock by 471 ps after placement (run R02), because the mux spreads over
+the whole west strip. The queue costs more clock edges while a backlog
+drains, and the entries' clock gates open only for entries that move or are
+written. The drop
 rules for traffic beyond these limits are in the Ankaa-KF interface, section
 "Event framing".
 
