@@ -347,37 +347,81 @@ module ankaa_kf (
   logic [PARTS-1:0]        pairing_inner_done;
   logic [PARTS*PEAK_W-1:0] pairing_inner_data;
   logic [8:0]              truncated [2*PARTS];
-  logic [2*PARTS-1:0]      slice_busy;
+  logic [4*PARTS-1:0]      slice_busy;
 
+  // Each port crosses the south corridor through two slices: one beside
+  // its partition and one beside the pairing, so that no ready or valid
+  // wire spans the corridor within a cycle.
   for (genvar p = 0; p < PARTS; p++) begin : gen_slice
-    kf_peak_slice u_outer (
+    logic              middle_outer_valid;
+    logic              middle_outer_ready;
+    logic              middle_outer_done;
+    logic [PEAK_W-1:0] middle_outer_data;
+    logic              middle_inner_valid;
+    logic              middle_inner_ready;
+    logic              middle_inner_done;
+    logic [PEAK_W-1:0] middle_inner_data;
+    logic [8:0]        unused_outer_count;
+    logic [8:0]        unused_inner_count;
+
+    kf_peak_slice #(.COUNT(1'b0)) u_outer_local (
       .clk(clk),
       .reset(core_reset),
       .in_valid(accum_outer_valid[p]),
       .in_ready(accum_outer_ready[p]),
       .in_done(accum_outer_done[p]),
       .in_data(accum_outer_data[p]),
+      .out_valid(middle_outer_valid),
+      .out_ready(middle_outer_ready),
+      .out_done(middle_outer_done),
+      .out_data(middle_outer_data),
+      .truncated(unused_outer_count),
+      .busy(slice_busy[4*p])
+    );
+
+    kf_peak_slice u_outer (
+      .clk(clk),
+      .reset(core_reset),
+      .in_valid(middle_outer_valid),
+      .in_ready(middle_outer_ready),
+      .in_done(middle_outer_done),
+      .in_data(middle_outer_data),
       .out_valid(pairing_outer_valid[p]),
       .out_ready(pairing_outer_ready[p]),
       .out_done(pairing_outer_done[p]),
       .out_data(pairing_outer_data[p*PEAK_W +: PEAK_W]),
       .truncated(truncated[2*p]),
-      .busy(slice_busy[2*p])
+      .busy(slice_busy[4*p+1])
     );
 
-    kf_peak_slice u_inner (
+    kf_peak_slice #(.COUNT(1'b0)) u_inner_local (
       .clk(clk),
       .reset(core_reset),
       .in_valid(accum_inner_valid[p]),
       .in_ready(accum_inner_ready[p]),
       .in_done(accum_inner_done[p]),
       .in_data(accum_inner_data[p]),
+      .out_valid(middle_inner_valid),
+      .out_ready(middle_inner_ready),
+      .out_done(middle_inner_done),
+      .out_data(middle_inner_data),
+      .truncated(unused_inner_count),
+      .busy(slice_busy[4*p+2])
+    );
+
+    kf_peak_slice u_inner (
+      .clk(clk),
+      .reset(core_reset),
+      .in_valid(middle_inner_valid),
+      .in_ready(middle_inner_ready),
+      .in_done(middle_inner_done),
+      .in_data(middle_inner_data),
       .out_valid(pairing_inner_valid[p]),
       .out_ready(pairing_inner_ready[p]),
       .out_done(pairing_inner_done[p]),
       .out_data(pairing_inner_data[p*PEAK_W +: PEAK_W]),
       .truncated(truncated[2*p+1]),
-      .busy(slice_busy[2*p+1])
+      .busy(slice_busy[4*p+3])
     );
   end
 
@@ -415,6 +459,7 @@ module ankaa_kf (
 
   // Candidate output
   logic cand_busy;
+  logic cand_counted_last;
 
   kf_cand_out u_cand (
     .clk(clk),
@@ -425,6 +470,7 @@ module ankaa_kf (
     .cand_valid(cand_valid),
     .cand_data(cand_data),
     .cand_last(cand_last),
+    .counted_last(cand_counted_last),
     .busy(cand_busy)
   );
 
@@ -489,7 +535,7 @@ module ankaa_kf (
     .drop_inner(drop_inner),
     .drop_outer(drop_outer),
     .drop_event(drop_event),
-    .event_end(cand_last),
+    .event_end(cand_counted_last),
     .truncated(truncated)
   );
 

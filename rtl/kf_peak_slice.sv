@@ -2,7 +2,9 @@
 // catches the beat that arrives in the cycle after the pairing drops ready,
 // so the port keeps full throughput. Done beats leave their truncation count
 // in a register for the TRUNCATED counter.
-module kf_peak_slice (
+module kf_peak_slice #(
+  parameter bit COUNT = 1'b1
+) (
   input  logic                      clk,
   input  logic                      reset,
 
@@ -72,14 +74,18 @@ module kf_peak_slice (
   assign out_done = main_done;
   assign out_data = main_data;
 
-  // Truncation count of each done beat taken
-  always_ff @(posedge clk) begin
-    if (reset)
-      truncated <= '0;
-    else if (take & in_done)
-      truncated <= in_data[8:0];
-    else
-      truncated <= '0;
+  // Truncation count of each done beat taken, in the slice that counts
+  if (COUNT) begin : gen_count
+    always_ff @(posedge clk) begin
+      if (reset)
+        truncated <= '0;
+      else if (take & in_done)
+        truncated <= in_data[8:0];
+      else
+        truncated <= '0;
+    end
+  end else begin : gen_no_count
+    assign truncated = '0;
   end
 
   assign busy = main_valid | skid_valid;

@@ -44,6 +44,7 @@ module kf_regfile (
 
   localparam int SLICES = 2 * kf_pkg::PARTS;
   localparam int SUM_W = 9 + $clog2(SLICES);
+  localparam int LOW_W = SUM_W;
 
   // Register addresses
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -286,14 +287,32 @@ module kf_regfile (
       dropped_inner <= '0;
       dropped_outer <= '0;
       dropped_events <= '0;
-      truncated_peaks <= '0;
     end else begin
       events <= events + 32'(event_end);
       dropped_inner <= dropped_inner + 32'(drop_inner);
       dropped_outer <= dropped_outer + 32'(drop_outer);
       dropped_events <= dropped_events + 32'(drop_event);
-      truncated_peaks <= truncated_peaks + 32'(truncated_sum);
     end
   end
+
+  // TRUNCATED in two halves: the low bits take the sum and hand their carry to
+  // the high bits a cycle later, so that no adder spans the whole word. A
+  // read adds the carry still in flight.
+  logic [LOW_W-1:0]    truncated_low;
+  logic [31-LOW_W:0]   truncated_high;
+  logic                truncated_carry;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      truncated_low <= '0;
+      truncated_carry <= 1'b0;
+      truncated_high <= '0;
+    end else begin
+      {truncated_carry, truncated_low} <= {1'b0, truncated_low} + (LOW_W + 1)'(truncated_sum);
+      truncated_high <= truncated_high + (32 - LOW_W)'(truncated_carry);
+    end
+  end
+
+  assign truncated_peaks = {truncated_high + (32 - LOW_W)'(truncated_carry), truncated_low};
 
 endmodule

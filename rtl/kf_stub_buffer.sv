@@ -1,9 +1,9 @@
-// Stub buffer of one stream: a shifting queue whose entry 0 is the head.
-// A pop moves every occupied entry one place toward the head, and a push
-// writes the first free entry after that move, so each entry only ever takes
-// its neighbour or the input and no wide read mux exists. An empty buffer
-// passes an entry in one cycle. Only entries that move or take the input
-// see a clock edge.
+// Stub buffer of one stream: a shifting queue behind a two-entry head stage.
+// The broadcast pops only the head stage. The queue moves its oldest entry
+// into the head stage whenever that stage held at most one entry at the start
+// of the cycle, so the queue's shift never waits on this cycle's pop and its
+// wide enables start from flops. An entry of the queue only ever takes its
+// neighbour or the input, and an empty buffer passes an entry in one cycle.
 module kf_stub_buffer #(
   parameter int WIDTH = 56,
   parameter int DEPTH = 80
@@ -27,41 +27,60 @@ module kf_stub_buffer #(
   localparam logic [COUNT_W-1:0] STUB_LIMIT = COUNT_W'(DEPTH - 2);
   localparam logic [COUNT_W-1:0] END_LIMIT = COUNT_W'(DEPTH - 1);
 
-  logic [DEPTH-1:0]            valid;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH:0]              first_free;
-  logic [DEPTH-1:0]            target;
+  // The head stage holds at least one entry whenever the queue holds any,
+  // so the queue never holds more than DEPTH - 1.
+  localparam int QUEUE = DEPTH - 1;
+
+  logic [1:0]                  stage_valid;
+  logic [1:0][WIDTH-1:0]       stage;
+  logic [QUEUE-1:0]            valid;
+  logic [QUEUE-1:0][WIDTH-1:0] entry;
+  logic [QUEUE:0]              first_free;
+  logic [QUEUE-1:0]            target;
+  logic                        move;
+  logic                        queue_empty;
+  logic                        direct;
+  logic                        enqueue;
   logic [COUNT_W-1:0]          count;
   logic                        grow;
   logic                        shrink;
 
-  // First free entry, before and after this cycle's pop
+  // Transfers
+  // move: the queue's oldest entry goes to the head stage, decided from flops
+  // direct: a push into an empty queue goes straight to the head stage when
+  // the stage will have room after this cycle's pop
+  assign queue_empty = ~valid[0];
+  assign move = valid[0] & ~stage_valid[1];
+  assign direct = queue_empty & ~(stage_valid[1] & ~pop);
+  assign enqueue = push & ~direct;
+
+  // Queue: first free entry, before and after a move
   assign first_free[0] = ~valid[0];
-  for (genvar i = 1; i < DEPTH; i++) begin : gen_free
+  for (genvar i = 1; i < QUEUE; i++) begin : gen_free
     assign first_free[i] = ~valid[i] & valid[i-1];
   end
-  assign first_free[DEPTH] = valid[DEPTH-1];
+  assign first_free[QUEUE] = valid[QUEUE-1];
 
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_target
-    assign target[i] = pop ? first_free[i+1] : first_free[i];
+  for (genvar i = 0; i < QUEUE; i++) begin : gen_target
+    assign target[i] = move ? first_free[i+1] : first_free[i];
   end
 
-  // Entries
+  // Queue entries
   // The target entry is written on every offer, taken or not, so that its
-  // gate opens from the input registers; an entry written without a push
+  // gate opens from the input registers; an entry written without an enqueue
   // stays invalid and its data is never read.
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+  for (genvar i = 0; i < QUEUE; i++) begin : gen_entry
     logic             entry_clk;
     logic             write;
     logic             shift;
     logic [WIDTH-1:0] behind;
 
     assign write = offer & target[i];
-    if (i == DEPTH - 1) begin : gen_last
+    if (i == QUEUE - 1) begin : gen_last
       assign shift = 1'b0;
       assign behind = '0;
     end else begin : gen_inner
-      assign shift = pop & valid[i+1];
+      assign shift = move & valid[i+1];
       assign behind = entry[i+1];
     end
 
@@ -81,18 +100,48 @@ module kf_stub_buffer #(
     end
   end
 
-  // Occupancy
   always_ff @(posedge clk) begin
     if (reset)
       valid <= '0;
-    else if (pop)
-      valid <= ({1'b0, valid[DEPTH-1:1]}) | (target & {DEPTH{push}});
+    else if (move)
+      valid <= ({1'b0, valid[QUEUE-1:1]}) | (target & {QUEUE{enqueue}});
     else
-      valid <= valid | (target & {DEPTH{push}});
+      valid <= valid | (target & {QUEUE{enqueue}});
   end
 
-  assign head_valid = valid[0];
-  assign head_data = entry[0];
+  // Head stage
+  // After the pop, the remaining stage entries come first, then the queue's
+  // moved entry, then a direct push. At most one of the last two happens.
+  logic             fill;
+  logic [WIDTH-1:0] fill_data;
+  logic [1:0]       kept_valid;
+  logic [WIDTH-1:0] kept_first;
+
+  assign fill = move | (push & direct);
+  assign fill_data = move ? entry[0] : push_data;
+  assign kept_valid = pop ? {1'b0, stage_valid[1]} : stage_valid;
+  assign kept_first = pop ? stage[1] : stage[0];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= '0;
+    else if (kept_valid[0])
+      stage_valid <= {kept_valid[1] | fill, 1'b1};
+    else
+      stage_valid <= {1'b0, fill};
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept_valid[0])
+      stage[0] <= kept_first;
+    else
+      stage[0] <= fill_data;
+    if (kept_valid[0] && !kept_valid[1])
+      stage[1] <= fill_data;
+  end
+
+  assign head_valid = stage_valid[0];
+  assign head_data = stage[0];
 
   // Room flags
   // The flags are registered from the count and this cycle's push and pop,

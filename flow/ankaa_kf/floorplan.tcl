@@ -1,12 +1,13 @@
 # ankaa_kf floorplan: partitions in a row between the corridors, pins by edge
 
 # Partitions
-# West to east: u_accum0 to u_accum3, then u_pairing, each on a 0.432 um
-# grid so that its pins and rows fall on the top's tracks and rows.
+# West to east: u_accum0 to u_accum3, then u_pairing. Each stands on a
+# 0.432 um grid, so that its pins and rows fall on the top's tracks and rows,
+# and its south edge on a 2.16 um grid, so that the pairing's M4 pins do too.
 set block [ord::get_db_block]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set step 0.432
-set y [expr {$core_y0 + ceil($corridor / 2.16) * 2.16}]
+set y [expr {ceil(($core_y0 + $corridor) / 2.16) * 2.16}]
 set x [expr {$core_x0 + $west_strip}]
 
 set partitions {}
@@ -21,17 +22,25 @@ if {[lsort $partitions] ne [lsort $order]} {
 }
 foreach name $order {
   set inst [$block findInst $name]
-  set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
-  set snapped [expr {round($x / $step) * $step}]
+  set master [$inst getMaster]
+  set snapped [expr {ceil($x / $step - 1e-6) * $step}]
   place_macro -macro_name $name -location [list $snapped $y] -orientation R0
-  set x [expr {$snapped + $width + $channel}]
+  set x [expr {$snapped + [$master getWidth] / 1000.0 + $channel}]
+  set height [expr {[$master getHeight] / 1000.0}]
 }
+set east_strip [expr {$core_x1 - ($x - $channel)}]
+set north_corridor [expr {$core_y1 - $y - $height}]
+if {$east_strip < $channel || $north_corridor < $corridor} {
+  error "the partitions leave an east strip of $east_strip um and a north corridor of $north_corridor um"
+}
+puts [format "east strip %.3f um, corridors %.3f and %.3f um" $east_strip [expr {$y - $core_y0}] $north_corridor]
 
 # Pins
 # The readout bus enters and leaves at the north end of the west and east
-# edges, next to its register stages in the north corridor, and the stub
+# edges, next to its register stages at the ends of the strips, and the stub
 # streams enter just below it. Candidates leave east beside the output
 # registers, and APB, clock, resets and scan come in on the south edge.
+# Every scan chain ends in the pairing, so scan_out leaves under it.
 lassign $die die_x0 die_y0 die_x1 die_y1
 set north_end [expr {$die_y1 - 2.0}]
 place_pin_row $west_pins left [expr {$north_end - 54.0}] $north_end 0.192 M4
@@ -39,14 +48,20 @@ place_pin_row $west_stub_pins left [expr {$north_end - 100.0}] [expr {$north_end
 place_pin_row $east_pins right [expr {$north_end - 54.0}] $north_end 0.192 M4
 place_pin_row $east_candidate_pins right [expr {$north_end - 100.0}] [expr {$north_end - 56.0}] 0.384 M4
 place_pin_row $south_pins bottom [expr {$die_x1 / 2 - 40.0}] [expr {$die_x1 / 2 + 40.0}] 0.384 M5
+set pairing [[$block findInst u_pairing] getBBox]
+place_pin_row $south_scan_out_pins bottom [expr {[$pairing xMin] / 1000.0}] [expr {[$pairing xMax] / 1000.0}] 0.384 M5
 
 # Placement guides
 # The placer closes a region to every cell outside its group, so the guides
 # are kept to what needs them and the rest of the top is left free. The stub
 # input, both stub buffers and the broadcast's hold logic fill the west
-# strip, so that the buffers' read muxes and the pop loop stay inside it, and
-# each broadcast copy gets a box in the north corridor over its partition's
-# stub pins. Everything else follows its pins and loads.
+# strip, so that the buffers' shift and pop logic stays inside it, and each
+# broadcast copy gets a box in the north corridor over its partition's stub
+# pins. The port registers of the readout bus and the candidates stand in the
+# strips beside their pins, since the port budgets leave them 325 to 360 ps
+# inside the block, and the candidates' counters in the south corridor would
+# otherwise pull them away; the counters read copies of the candidate
+# flags, which stay free. Everything else follows its pins and loads.
 proc guide {name box patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -74,7 +89,8 @@ foreach name $order {
 lassign [dict get $partition_box u_accum0] west_edge partition_y0 - partition_y1
 
 guide west [list $core_x0 $core_y0 [expr {$west_edge - $macro_halo_x}] $core_y1] {
-  u_input.* u_inner_buffer.* u_outer_buffer.* u_broadcast.hold_count* u_broadcast.busy_seen*
+  u_input.* u_inner_buffer.* u_outer_buffer.* u_broadcast.hold*
+  u_daq.west_stage*
 }
 
 # Each broadcast copy is a slice of the flattened register words: 48 bits of
@@ -92,3 +108,46 @@ foreach name {u_accum0 u_accum1 u_accum2 u_accum3} {
   guide north_$copy [list [expr {$centre - 20.0}] [expr {$partition_y1 + $macro_halo_y}] [expr {$centre + 20.0}] $core_y1] $patterns
   incr copy
 }
+
+lassign [dict get $partition_box u_pairing] - - pairing_x1 -
+set east_x0 [expr {$pairing_x1 + $macro_halo_x}]
+guide east [list $east_x0 [expr {$north_end - 100.0}] $core_x1 [expr {$north_end - 56.0}]] {
+  u_cand.cand_*
+}
+
+# The first slice of each peak port stands in a 6 um strip of the south
+# corridor under its partition, so that the partition's ready and valid pins
+# see a local flop; the rest of the corridor stays open to other cells.
+set copy 0
+foreach name {u_accum0 u_accum1 u_accum2 u_accum3} {
+  lassign [dict get $partition_box $name] x0 - x1 -
+  set top_y [expr {$partition_y0 - $macro_halo_y}]
+  guide south_$copy [list $x0 [expr {$top_y - 6.0}] $x1 $top_y] [list \
+    "gen_slice\\\[$copy\\\].u_outer_local.*" "gen_slice\\\[$copy\\\].u_inner_local.*"]
+  incr copy
+}
+guide northeast [list $east_x0 [expr {$north_end - 54.0}] $core_x1 $core_y1] {
+  u_daq.daq_out*
+}
+
+# Synthesis puts an inverter between a port register's QN and its pin, or a
+# buffer behind an input pin. These cells join the register's guide, or the
+# placer pulls them towards the register's other loads.
+proc guide_port_cells {name patterns} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set count 0
+  foreach port [ports_named $patterns] {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "guide $name: $count port cells"
+}
+guide_port_cells west $west_pins
+guide_port_cells east $east_candidate_pins
+guide_port_cells northeast $east_pins
