@@ -19,6 +19,13 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
 }
+
+# The modules that the level's placement guides hold are kept, so that their
+# cells carry the module's path in the flat netlist. Only these: the
+# constraints name cells of flattened modules in their flat form.
+if {[info exists ::env(SYNTH_KEEP)] && [llength $::env(SYNTH_KEEP)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
 read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_SOURCES)
 
 # Registers stay as written, so that sign-off can pair them with the RTL
@@ -34,4 +41,4 @@ report_results > $reports/results.rpt
 report_cell_usage > $reports/cells.rpt
 report_checks -path_count 20 > $reports/checks.rpt
 report_estimate -path_count 20 > $reports/estimate.rpt
-write_netlist $netlist
+write_netlist -flat -paths $netlist
