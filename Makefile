@@ -16,7 +16,12 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG
 
 include tools/tools.mk
 
-.PHONY: all placed final.placed
+# Pictures are drawn by OpenROAD from a DEF, without a display.
+OPENROAD ?= openroad
+PICTURES = $(BUILD)/pictures
+picture_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(2) > $(1) 2>&1
+
+.PHONY: all placed final.placed routed final.routed
 all: placed
 
 # ---------------------------------------------------------------------------
@@ -71,22 +76,30 @@ $(FINAL)/src/.patched: $(FINAL)/src.stamp
 # ---------------------------------------------------------------------------
 # Levels
 # $(call level_rules,target prefix,level,revision folder,RTL folder,source stamp)
-# gives the targets PREFIXLEVEL.synth, .floorplan, .place and .views, built in
-# REVISION/LEVEL. A top reads its partitions' views from the same revision.
+# gives the targets PREFIXLEVEL.synth, .floorplan, .place, .groute, .views,
+# .check and .picture, built in REVISION/LEVEL. A top reads its partitions'
+# views from the same revision.
 
 blocks_ankaa_kf = kf_accum kf_pairing
+
+# Modules that synthesis keeps, so that the placement guides can hold their
+# logic: the stub input and buffers of the top's west strip
+keep_ankaa_kf = kf_stub_input kf_stub_buffer
 
 define level_rules
 $(1)$(2).synth: $(3)/$(2)/1_synth.v
 $(1)$(2).floorplan: $(3)/$(2)/2_floorplan.odb
 $(1)$(2).place: $(3)/$(2)/3_place.odb
+$(1)$(2).groute: $(3)/$(2)/4_groute.odb
 $(1)$(2).views: $(3)/$(2)/views/$(2)_SS.lib
-.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).views $(1)$(2).check
+$(1)$(2).picture: $(PICTURES)/$(1)$(2).png
+.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).views $(1)$(2).check \
+  $(1)$(2).picture
 
 # Synthesis
 $(3)/$(2)/1_synth.stamp: FORCE $(5) $(foreach block,$(blocks_$(2)),$(3)/$(block)/views.stamp)
 	$$(call stamp,$$@,$(5) $(if $(5),,$(rtl_files)) constraints/$(2).func.sdc $(synth_inputs) \
-	  $(foreach block,$(blocks_$(2)),$(3)/$(block)/views.stamp),$(DONT_USE_CELLS))
+	  $(foreach block,$(blocks_$(2)),$(3)/$(block)/views.stamp),$(DONT_USE_CELLS) $(keep_$(2)))
 
 $(3)/$(2)/1_synth.v: $(3)/$(2)/1_synth.stamp | $(platform_copies) $(if $(5),$(FINAL)/src/.patched) \
   $(foreach block,$(blocks_$(2)),$(3)/$(block)/views/$(block)_SS.lib)
@@ -96,7 +109,7 @@ $(3)/$(2)/1_synth.v: $(3)/$(2)/1_synth.stamp | $(platform_copies) $(if $(5),$(FI
 	SYNTH_SOURCES="$$$$(ls $(4)/kf_pkg.sv; ls $(4)/*.sv | grep -v /kf_pkg.sv)" \
 	SYNTH_LIBERTY="$(synth_liberty)" \
 	SYNTH_MACRO_LIBERTY="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(foreach block,$(blocks_$(2)),$(3)/$(block)/views/$(block)_SS.lib)" \
-	SYNTH_BLACKBOXES="$(blocks_$(2))" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_BLACKBOXES="$(blocks_$(2))" SYNTH_KEEP="$(keep_$(2))" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	$$(call synth_run,$(3)/$(2)/logs/1_synth.log)
 	mv $(3)/$(2)/1_synth.v.part $(3)/$(2)/1_synth.v
 
@@ -121,6 +134,15 @@ $(3)/$(2)/3_place.odb: $(3)/$(2)/3_place.stamp | $(3)/$(2)/2_floorplan.odb
 	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
 	$$(call pnr_run,$(3)/$(2)/logs/3_place.log,flow/stages/place.tcl)
 
+# Global route, for congestion and slack on routed wire estimates
+$(3)/$(2)/4_groute.stamp: FORCE $(3)/$(2)/3_place.stamp
+	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/groute.tcl flow/common.tcl flow/report.tcl \
+	  flow/corridors.tcl flow/$(2)/setup.tcl constraints/$(2).func.sdc $(pnr_inputs),)
+
+$(3)/$(2)/4_groute.odb: $(3)/$(2)/4_groute.stamp | $(3)/$(2)/3_place.odb
+	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/4_groute.log,flow/stages/groute.tcl)
+
 # Abstract views for the top, the slow corner last
 $(3)/$(2)/views.stamp: FORCE $(3)/$(2)/3_place.stamp
 	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/views.tcl flow/common.tcl $(pnr_inputs),)
@@ -137,6 +159,13 @@ $(1)$(2).check: $(3)/$(2)/3_place.odb
 	$$(call pnr_run,$(3)/$(2)/logs/check_floorplan.log,flow/check_floorplan.tcl) \
 	  || { grep FAIL $(3)/$(2)/logs/check_floorplan.log | head -20; exit 1; }
 	@tail -1 $(3)/$(2)/logs/check_floorplan.log
+
+# Picture of the placed level, a top with its partitions' outlines
+$(PICTURES)/$(1)$(2).png: $(3)/$(2)/3_place.odb
+	@mkdir -p $(PICTURES)
+	DESIGN_NAME=$(2) PICTURE_DEF=$(3)/$(2)/3_place.def PICTURE_PNG=$$@ \
+	PICTURE_LEFS="$(foreach block,$(blocks_$(2)),$(3)/$(block)/views/$(block).lef)" \
+	$$(call picture_run,$(3)/$(2)/logs/picture.log,flow/picture.tcl)
 endef
 
 $(foreach level,kf_accum kf_pairing ankaa_kf,$(eval $(call level_rules,,$(level),$(BUILD),rtl,)))
@@ -144,9 +173,15 @@ $(foreach level,kf_accum kf_pairing ankaa_kf,$(eval $(call level_rules,final.,$(
 
 placed: kf_accum.place kf_pairing.place ankaa_kf.place
 final.placed: final.kf_accum.place final.kf_pairing.place final.ankaa_kf.place
+routed: kf_accum.groute kf_pairing.groute ankaa_kf.groute
+final.routed: final.kf_accum.groute final.kf_pairing.groute final.ankaa_kf.groute
 .PHONY: checked final.checked
 checked: kf_accum.check kf_pairing.check ankaa_kf.check
 final.checked: final.kf_accum.check final.kf_pairing.check final.ankaa_kf.check
+
+# Layout pictures of every placed level in both revisions
+.PHONY: pictures
+pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture final.$(level).picture)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -1,6 +1,6 @@
 # Holds a placed design to its floorplan and scan targets: utilization,
-# macro keep-outs and orientation, pin sides, routing layers, scan flops and
-# the 16 chains. Ends with exit 1 on any miss.
+# macro keep-outs and orientation, outline and channels, pin sides, routing
+# layers, scan flops and the 16 chains. Ends with exit 1 on any miss.
 
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
@@ -43,9 +43,13 @@ foreach inst [$block getInsts] {
 set core_box [$block getCoreArea]
 set core_area [expr {[$core_box dx] * [$core_box dy] / double($micron * $micron)}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "utilization %.1f%% (at most %.0f%%)" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+puts [format "utilization %.1f%% (%.0f%% to %.0f%%)" [expr {100 * $utilization}] \
+  [expr {100 * $min_utilization}] [expr {100 * $max_utilization}]]
 if {$utilization > $max_utilization} {
   fail [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+if {$utilization < $min_utilization} {
+  fail [format "utilization %.1f%% under %.0f%%" [expr {100 * $utilization}] [expr {100 * $min_utilization}]]
 }
 
 # Macros: inside the core, apart, and no cell within the keep-out
@@ -75,6 +79,40 @@ foreach inst $cells {
     if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
         [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
       fail "cell [$inst getName] inside the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# Outline and partitions: 1.8 to 1, channels of 6 to 12 um between the
+# partitions and corridors of at least 16 um north and south of them
+set die_box [$block getDieArea]
+set aspect [expr {double([$die_box dx]) / [$die_box dy]}]
+if {[llength $blocks]} {
+  puts [format "outline %.3f by %.3f um, %.3f to 1" [expr {[$die_box dx] / double($micron)}] \
+    [expr {[$die_box dy] / double($micron)}] $aspect]
+  if {abs($aspect - 1.8) > 0.01} {
+    fail [format "outline is %.3f to 1, not 1.8" $aspect]
+  }
+  set boxes {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] in $blocks} {
+      set box [$macro getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($micron)} }]
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    set width [expr {[lindex $boxes $index 0] - [lindex $boxes $index-1 2]}]
+    if {$width < 6.0 || $width > 12.0} {
+      fail [format "channel of %.3f um at x %.3f um" $width [lindex $boxes $index 0]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set south [expr {$y0 - [$core_box yMin] / double($micron)}]
+    set north [expr {[$core_box yMax] / double($micron) - $y1}]
+    if {$south < $corridor || $north < $corridor} {
+      fail [format "corridors of %.3f and %.3f um at the partition at x %.3f um" $south $north $x0]
     }
   }
 }
@@ -109,7 +147,7 @@ proc edge_of {bterm} {
 }
 set sides {}
 foreach {list edge} {north_pins top south_pins bottom east_pins right west_pins left
-                     west_stub_pins left east_candidate_pins right} {
+                     west_stub_pins left east_candidate_pins right south_scan_out_pins bottom} {
   if {[info exists $list]} {
     foreach name [ports_named [set $list]] {
       dict set sides $name $edge

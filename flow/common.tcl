@@ -47,3 +47,7 @@ source $platform/setRC.tcl
 # synthesis, which stays under the 25% limit.
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use *_ASAP7_75t_SL
+
+# Repairs may size the scan flops that the swap put in, though they add none,
+# so that a port or reset register can drive its long wire.
+unset_dont_use [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_R}]

@@ -7,13 +7,16 @@ set top_supply_layer M9
 set top_layer M7
 
 # Floorplan
-# The core is the 44.28 um stub-buffer strip, four accumulators and the
-# pairing with 6 um channels between them, and a 15 um strip for the output
-# registers, by two corridors of at least 16 um and the partitions' 200.07 um
-# height. Both are rounded up to whole sites and rows.
-set die {0 0 424.602 235.71}
-set core {1.08 1.08 423.522 234.63}
-set west_strip 44.28
+# West to east: the stub-buffer strip, the four accumulators and the pairing
+# with channels of at least 6 um between them, and the output strip. South to
+# north: a corridor of at least 16 um, the partitions and another corridor.
+# The die is 1.8 times as wide as it is high, and the north corridor takes
+# the height that this leaves, about 20 um. At 16 um its M4 tracks were 91%
+# full with the readout bus and the buffered broadcast. The west strip holds
+# the stub buffers at 60% of its rows.
+set die {0 0 394.146 218.97}
+set core {1.08 1.08 393.066 217.89}
+set west_strip 41.31
 set channel 6.0
 set corridor 16.0
 set grid flow/ankaa_kf/grid.tcl
@@ -31,10 +34,12 @@ set east_candidate_pins {cand_valid cand_data cand_last}
 set south_pins {
   scan_in scan_en rst_n clk
   pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr
-  scan_out
 }
+set south_scan_out_pins {scan_out}
 
 # Placement
-# Placed cell area over the core less the macros, for the floorplan check
+# Placed cell area over the core less the macros, for the floorplan check.
+# The top is bound by its wiring, not by its cells.
+set min_utilization 0.0
 set max_utilization 0.70
 set place_density 0.60

@@ -7,14 +7,20 @@ set top_supply_layer M6
 set top_layer M6
 
 # Floorplan
-# The width is four SRAMs and two 16.2 um gaps for the vote logic, the least
-# that keeps the rows between the SRAMs 14 um wide. The height is the
-# pairing's, which the top's 1.8:1 outline sets. Both are whole sites and
-# rows, with a 1.08 um margin for the pins.
-set die {0 0 68.04 200.07}
-set core {1.08 1.08 66.96 198.99}
+# The core is the final revision's placed cell area over 0.62 plus the SRAMs,
+# at the height that gives the top its 1.8 to 1 outline, in whole sites and
+# rows with a 1.08 um margin for the pins.
+set die {0 0 60.696 180.36}
+set core {1.08 1.08 59.616 179.28}
 set macro_halo_x 1.0
 set macro_halo_y 1.0
+
+# The gap between facing SRAM pin edges is the narrowest that the global
+# route takes without extra overflow. At 4 um the demand on the layers rose
+# and the route overflowed. Vote logic that doesn't fit in the gap sits above
+# and below the stack.
+set sram_gap 6.0
+# Rows of SRAMs 30.24 um apart, 14 times the 2.16 um grid of the pins
 set row_gap 2.24
 set grid flow/partition_grid.tcl
 
@@ -30,6 +36,8 @@ set south_pins {
 }
 
 # Placement
-# Placed cell area over the core less the macros, for the floorplan check
+# Placed cell area over the core less the macros, for the floorplan check.
+# The base revision lies about five points under the final one.
+set min_utilization 0.55
 set max_utilization 0.70
 set place_density 0.70

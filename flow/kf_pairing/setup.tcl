@@ -7,10 +7,10 @@ set top_supply_layer M6
 set top_layer M6
 
 # Floorplan
-# 60% of the core at the placed cell area, as high as the accumulators, in
-# whole sites and rows with a 1.08 um margin for the pins
-set die {0 0 66.96 200.07}
-set core {1.08 1.08 65.88 198.99}
+# The core is the placed cell area over 0.60 at the accumulators' height, in
+# whole sites and rows with a 1.08 um margin for the pins.
+set die {0 0 74.412 180.36}
+set core {1.08 1.08 73.332 179.28}
 set macro_halo_x 1.0
 set macro_halo_y 1.0
 set grid flow/partition_grid.tcl
@@ -27,5 +27,6 @@ set east_pins {cand_valid cand_data cand_last}
 
 # Placement
 # Placed cell area over the core less the macros, for the floorplan check
+set min_utilization 0.55
 set max_utilization 0.70
 set place_density 0.70
