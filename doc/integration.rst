@@ -1,8 +1,8 @@
 Ankaa-KF integration notes
 ==========================
 
-Ankaa-KF (top module ``ankaa_kf``) is delivered as a hard block of about 455 by
-252 um in ASAP7. It takes stubs from the stub router on its west edge, sends
+Ankaa-KF (top module ``ankaa_kf``) is delivered as a hard block of 394.1 by
+219.0 um in ASAP7. It takes stubs from the stub router on its west edge, sends
 candidates to the track fitter on its east edge, and carries the readout
 block's 272-bit bus to the DAQ serializer through its slot. The design is
 described in the Ankaa-KF specification, and every port, format and register

@@ -311,35 +311,48 @@ setup uncertainty.
 Floorplan
 ---------
 
-The outline is a rectangle of about 455 by 252 um, 1.8 to 1 east-west::
+The outline is a rectangle of 394.1 by 219.0 um, 1.8 to 1 east-west. The
+plan's first estimate was about 455 by 252 um, from 58,000 instances for each
+accumulator; synthesis gives far fewer, so the outline is sized from the
+final revision's synthesis as the plan's method says (run R03, recorded in
+runs/floorplan.rst)::
 
-   north | north corridor 16 um: readout bus stages, stub broadcast                   |
+   north | north corridor 20.3 um: readout bus stages, stub broadcast                |
          +------+--------+--+--------+--+--------+--+--------+--+---------+-----+
    west  | stub | accum0 |  | accum1 |  | accum2 |  | accum3 |  | pairing | out |  east
-   pins  | buf  | 83 x   |  |        |  |        |  |        |  | 58 x    | reg |  pins
-         | 26um | 220    |  |        |  |        |  |        |  | 220     | 15um|
+   pins  | buf  | 60.7 x |  |        |  |        |  |        |  | 74.4 x  | reg |  pins
+         | 41um | 180.4  |  |        |  |        |  |        |  | 180.4   | 8um |
          +------+--------+--+--------+--+--------+--+--------+--+---------+-----+
-   south | south corridor 16 um: peak slices, cfg bus, APB slave, register file     |
+   south | south corridor 16.2 um: peak slices, cfg bus, APB slave, register file   |
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
 We size a partition as its standard-cell area over the target utilization
-plus its SRAM area, using 0.14 um2 an instance until synthesis gives real
-figures. Utilization is standard-cell area over core area less macro area.
+plus its SRAM area. Utilization is standard-cell area over core area less
+macro area, and the cell area is that of the placed netlist, with scan flops,
+taps and repair buffers, because that is what the floorplan check holds.
 
-* Accumulator, final RTL: 64,000 x 0.14 = 8,960 um2 of cells, over 0.62 gives
-  14,450 um2. The 16 SRAMs of 8.36 by 28 um add 3,745 um2, for about
-  18,200 um2, or 83 by 220 um. The base RTL (58,000 instances) fills the same
-  box to 56%, six points lower.
-* Pairing: 55,000 x 0.14 = 7,700 um2, over 0.60 gives about 12,800 um2, or
-  58 by 220 um.
+=============  ==================  ============  ===========  ==============
+partition      placed cell area    target        core (um)    die (um)
+=============  ==================  ============  ===========  ==============
+kf_accum       4,140 um2 (final)   62%           58.5 x 178.2 60.7 x 180.4
+kf_pairing     7,725 um2           60%           72.3 x 178.2 74.4 x 180.4
+=============  ==================  ============  ===========  ==============
 
-The height is 220 um plus two corridors of 16 um, which gives 252 um. The width is the
-26 um stub-buffer strip, four accumulators and the pairing, four channels of
-6 um and a 15 um strip for the candidate registers: 26 + 332 + 58 + 24 + 15 =
-455 um. The top's own 25,000 instances need only about 3,500 um2 at the same
-estimate, so the top is limited by wiring, not by area.
+The accumulator core is 4,140 / 0.62 plus 3,745 um2 of SRAMs, 10,424 um2.
+All five partitions share one height, which follows from the 1.8 to 1
+outline: with the strips, the 6.3 um channels and the corridors, the core
+height is 178.2 um. The base revision fills the accumulator to 57.3%, 4.7
+points under the final one rather than the six the plan expected, because the
+bend filter adds about 2,200 cells and not 6,000. The west strip is 41.3 um,
+sized from the stub buffers at 60%, and the north corridor takes the 20.3 um
+that the outline leaves, because at 16 um its M4 tracks were 91% used in
+global route.
+
+The plan's estimate for reference: 64,000 instances of 0.14 um2 over 0.62
+plus the SRAMs gave 83 by 220 um for an accumulator, and 55,000 over 0.60 gave
+58 by 220 um for the pairing.
 
 Corridors and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -362,8 +375,10 @@ SRAMs with their pin edges facing each other: the inner bank mirrored with
 its pins east, the outer bank unrotated (R0) with its pins west. The column's
 vote logic lies in the gap between them, so the 377 ps loop stays short on
 both sides. Eight slices stand two abreast in four rows in the middle of the
-partition. The four rows of 28 um SRAMs take 112 um of the 220 um height, and
-the input stage sits above them with the peak stores below.
+partition. The four rows of 28 um SRAMs stand 30.24 um apart in a stack
+118.7 um high, and the input stage sits above them with the peak stores
+below. The gaps between facing SRAMs are 6 um: global route overflowed at 3
+and 4 um and was flat from 6 um up (runs/floorplan.rst).
 
 The pairing partition is sliced by list entry from north to south, about
 6.9 um per entry. Each slice holds an entry's flops and its four comparators,
