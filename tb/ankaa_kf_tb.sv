@@ -1162,6 +1162,33 @@ module ankaa_kf_tb;
       push_idle(200);
     end
     wait_events();
+
+    // Capped events back to back. Pairing one takes longer than the 64-cycle
+    // hold between scans, so the peak stores fill and accum_busy holds the
+    // broadcast.
+    for (int e = 0; e < 10; e++) begin
+      EventBuilder builder = new_event();
+      beat_t beats [$];
+      for (int i = 0; i < 3; i++) begin
+        stub_t stub;
+        void'(builder.place(random.range(0, ALL_COLUMNS - 1), 8 + 20 * i + random.range(0, 4), random.range(1, 3), 0, stub));
+        builder.inner.push_back(stub);
+      end
+      for (int o = 0; o < 2; o++) begin
+        stub_t stub;
+        void'(builder.place(random.range(0, ALL_COLUMNS - 1), 2 + 4 * o, random.range(4, 6), 256, stub));
+        builder.outer.push_back(stub);
+      end
+      builder.schedule(beats, 3, 1);
+      foreach (beats[b])
+        plan.push_back(beats[b]);
+    end
+    wait_plan();
+    for (int p = 0; p < PARTS; p++)
+      if (last_result.inner_count[p] <= INNER_CAP)
+        fail($sformatf("bench: back-to-back event has %0d inner peaks in partition %0d, not over the cap",
+                       last_result.inner_count[p], p));
+    wait_events();
   endtask
 
   // Back-to-back events and empty events
