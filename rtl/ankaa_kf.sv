@@ -81,6 +81,8 @@ module ankaa_kf (
   logic                 push_last;
   logic [STUB_W-1:0]    inner_data;
   logic [STUB_W-1:0]    outer_data;
+  logic [STUB_W-1:0]    inner_data_copy;
+  logic [STUB_W-1:0]    outer_data_copy;
   logic [EVENT_W-1:0]   event_tag;
   logic                 inner_stub_room;
   logic                 inner_end_room;
@@ -115,6 +117,8 @@ module ankaa_kf (
     .push_last(push_last),
     .inner_data(inner_data),
     .outer_data(outer_data),
+    .inner_data_copy(inner_data_copy),
+    .outer_data_copy(outer_data_copy),
     .event_tag(event_tag),
     .accepting(accepting),
     .drop_inner(drop_inner),
@@ -142,6 +146,7 @@ module ankaa_kf (
     .offer(inner_offer),
     .push(inner_push),
     .push_data({push_last, event_tag, inner_stub, inner_data}),
+    .direct_data({push_last, event_tag, inner_stub, inner_data_copy}),
     .pop(inner_pop),
     .head_valid(inner_head_valid),
     .head_data(inner_head),
@@ -159,6 +164,7 @@ module ankaa_kf (
     .offer(outer_offer),
     .push(outer_push),
     .push_data({push_last, outer_stub, outer_data}),
+    .direct_data({push_last, outer_stub, outer_data_copy}),
     .pop(outer_pop),
     .head_valid(outer_head_valid),
     .head_data(outer_head),

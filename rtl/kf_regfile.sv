@@ -232,7 +232,7 @@ module kf_regfile (
     end else begin
       accum_empty_seen <= accum_empty;
       pairing_empty_seen <= pairing_empty;
-      idle <= ~accepting & ~enable & ~pipeline_busy & (truncated_sum == '0)
+      idle <= ~accepting & ~enable & ~pipeline_busy & (truncated_sum == '0) & ~pairs_pending
             & (&accum_empty_seen) & pairing_empty_seen;
     end
   end
@@ -266,11 +266,32 @@ module kf_regfile (
     assign cfg_radius[j*kf_pkg::RADIUS_W +: kf_pkg::RADIUS_W] = radius[j];
   end
 
-  // Truncation sum, one cycle behind the slices
+  // Truncation sum, two cycles behind the slices: pairs of slices first,
+  // then the four pair sums
+  logic [9:0] truncated_pair [SLICES/2];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < SLICES / 2; i++)
+        truncated_pair[i] <= '0;
+    end else begin
+      for (int i = 0; i < SLICES / 2; i++)
+        truncated_pair[i] <= 10'(truncated[2*i]) + 10'(truncated[2*i+1]);
+    end
+  end
+
+  logic pairs_pending;
+
+  always_comb begin
+    pairs_pending = 1'b0;
+    for (int i = 0; i < SLICES / 2; i++)
+      pairs_pending = pairs_pending | (truncated_pair[i] != '0);
+  end
+
   always_comb begin
     truncated_total = '0;
-    for (int i = 0; i < SLICES; i++)
-      truncated_total = truncated_total + SUM_W'(truncated[i]);
+    for (int i = 0; i < SLICES / 2; i++)
+      truncated_total = truncated_total + SUM_W'(truncated_pair[i]);
   end
 
   always_ff @(posedge clk) begin

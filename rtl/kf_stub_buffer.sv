@@ -4,6 +4,7 @@
 // of the cycle, so the queue's shift never waits on this cycle's pop and its
 // wide enables start from flops. An entry of the queue only ever takes its
 // neighbour or the input, and an empty buffer passes an entry in one cycle.
+// direct_data carries the same entry as push_data from copied registers.
 module kf_stub_buffer #(
   parameter int WIDTH = 56,
   parameter int DEPTH = 80
@@ -15,6 +16,7 @@ module kf_stub_buffer #(
   input  logic             offer,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
+  input  logic [WIDTH-1:0] direct_data,
   input  logic             pop,
 
   output logic             head_valid,
@@ -118,7 +120,7 @@ module kf_stub_buffer #(
   logic [WIDTH-1:0] kept_first;
 
   assign fill = move | (push & direct);
-  assign fill_data = move ? entry[0] : push_data;
+  assign fill_data = move ? entry[0] : direct_data;
   assign kept_valid = pop ? {1'b0, stage_valid[1]} : stage_valid;
   assign kept_first = pop ? stage[1] : stage[0];
 

@@ -29,6 +29,8 @@ module kf_stub_input (
   output logic                        push_last,
   output logic [kf_pkg::STUB_W-1:0]   inner_data,
   output logic [kf_pkg::STUB_W-1:0]   outer_data,
+  output logic [kf_pkg::STUB_W-1:0]   inner_data_copy,
+  output logic [kf_pkg::STUB_W-1:0]   outer_data_copy,
   output logic [kf_pkg::EVENT_W-1:0]  event_tag,
 
   output logic                        accepting,
@@ -60,9 +62,13 @@ module kf_stub_input (
     end
   end
 
+  // The copies feed only the buffers' head stages, so that the path into
+  // an empty buffer's head doesn't share the queue's fan-out.
   always_ff @(posedge clk) begin
     inner_data <= stub_inner_data;
     outer_data <= stub_outer_data;
+    inner_data_copy <= stub_inner_data;
+    outer_data_copy <= stub_outer_data;
     event_tag <= stub_event;
   end
 
