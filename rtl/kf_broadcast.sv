@@ -1,9 +1,10 @@
 // Drains the two stub buffers into the partitions. Each stream pops one entry
 // a cycle until both heads hold an event's end, then both ends leave together
 // as bc_last. Nothing is sent for 64 cycles after each bc_last, while the
-// banks scan, nor while any partition reports accum_busy. The output
-// registers are kept once per partition so that each copy can sit at its
-// partition's north edge.
+// banks scan, nor while any partition reports accum_busy. A first register
+// stage stands beside the buffers; the second is kept once per partition so
+// that each copy can sit at its partition's north edge, and only wire lies
+// between the two.
 module kf_broadcast (
   input  logic                       clk,
   input  logic                       reset,
@@ -62,6 +63,32 @@ module kf_broadcast (
   assign outer_pop = ~hold & outer_head_valid & (~outer_head_last | both_last);
   assign send_last = ~hold & both_last;
 
+  // First stage, beside the buffers
+  logic                       west_inner_valid;
+  logic                       west_outer_valid;
+  logic                       west_last;
+  logic [kf_pkg::STUB_W-1:0]  west_inner_data;
+  logic [kf_pkg::STUB_W-1:0]  west_outer_data;
+  logic [kf_pkg::EVENT_W-1:0] west_event;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      west_inner_valid <= 1'b0;
+      west_outer_valid <= 1'b0;
+      west_last <= 1'b0;
+    end else begin
+      west_inner_valid <= inner_pop & inner_head_stub;
+      west_outer_valid <= outer_pop & outer_head_stub;
+      west_last <= send_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_inner_data <= inner_head_data;
+    west_outer_data <= outer_head_data;
+    west_event <= inner_head_tag;
+  end
+
   // Partition copies
   for (genvar p = 0; p < kf_pkg::PARTS; p++) begin : gen_copy
     always_ff @(posedge clk) begin
@@ -70,19 +97,20 @@ module kf_broadcast (
         bc_outer_valid[p] <= 1'b0;
         bc_last[p] <= 1'b0;
       end else begin
-        bc_inner_valid[p] <= inner_pop & inner_head_stub;
-        bc_outer_valid[p] <= outer_pop & outer_head_stub;
-        bc_last[p] <= send_last;
+        bc_inner_valid[p] <= west_inner_valid;
+        bc_outer_valid[p] <= west_outer_valid;
+        bc_last[p] <= west_last;
       end
     end
 
     always_ff @(posedge clk) begin
-      bc_inner_data[p] <= inner_head_data;
-      bc_outer_data[p] <= outer_head_data;
-      bc_event[p] <= inner_head_tag;
+      bc_inner_data[p] <= west_inner_data;
+      bc_outer_data[p] <= west_outer_data;
+      bc_event[p] <= west_event;
     end
   end
 
-  assign busy = bc_inner_valid[0] | bc_outer_valid[0] | bc_last[0] | (hold_count != '0);
+  assign busy = west_inner_valid | west_outer_valid | west_last
+              | bc_inner_valid[0] | bc_outer_valid[0] | bc_last[0] | (hold_count != '0);
 
 endmodule

@@ -89,7 +89,7 @@ foreach name $order {
 lassign [dict get $partition_box u_accum0] west_edge partition_y0 - partition_y1
 
 guide west [list $core_x0 $core_y0 [expr {$west_edge - $macro_halo_x}] $core_y1] {
-  u_input.* u_inner_buffer.* u_outer_buffer.* u_broadcast.hold*
+  u_input.* u_inner_buffer.* u_outer_buffer.* u_broadcast.hold* u_broadcast.west_*
   u_daq.west_stage*
 }
 
