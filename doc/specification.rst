@@ -236,7 +236,19 @@ candidate output registers                            2       pairing output and
 total                                                 83
 ====================================================  ======  =========================================
 
-That leaves 7 cycles (4.9 ns) of margin. The whole scan is always in the path,
+That was the plan's budget with 7 cycles (4.9 ns) of margin. The design as
+built uses 6 of them, and the bench measures 87 to 89 cycles (run B01):
+
+==========================================================  ======
+step added to the plan's table                              cycles
+==========================================================  ======
+second broadcast stage beside the buffers (timing, R05)     1
+second slice on every peak port (timing, R03)               1
+accumulator, ``bc_last`` to the done beat (72, not 71)      1
+pairing, ready of the held inner ports after the outer list 1
+==========================================================  ======
+
+The whole scan is always in the path,
 even when the first inner peak sits in bin 0, because the pairing starts on
 inner peaks only after all four outer done beats, which follow the last scan
 operation. Without contention means that the stub buffers are empty when
