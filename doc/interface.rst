@@ -272,27 +272,27 @@ Registers
 Addresses are byte addresses. Unlisted bits read as zero and ignore writes.
 Every register returns to its reset value on a core reset.
 
-======  ==========  ======  ===========  =====================================
-addr    name        access  reset        fields
-======  ==========  ======  ===========  =====================================
-0x000   CTRL        RW      0            [0] ENABLE
-0x004   STATUS      RO      0            [0] IDLE, [1] ACCEPTING
-0x008   EVENTS      RO      0            events ended by ``cand_last``
-0x00C   DROP_INNER  RO      0            inner stubs dropped
-0x010   DROP_OUTER  RO      0            outer stubs dropped
-0x014   DROP_EVENTS RO      0            ``stub_last`` beats dropped
-0x018   TRUNCATED   RO      0            peaks dropped by the caps
-0x040   THRESH      config  0            [1:0] INNER, [9:8] OUTER
-0x044   BIN_ORIGIN  config  0            [11:0]
-0x048   BIN_SHIFT   config  0            [2:0]
-0x04C   Q_STEP      config  0            [7:0]
-0x050   RADIUS0     config  0            [11:0]
-0x054   RADIUS1     config  0            [11:0]
-0x058   RADIUS2     config  0            [11:0]
-0x05C   RADIUS3     config  0            [11:0]
-0x060   TOLERANCE   config  0            [4:0]
-0x064   MIN_DCURV   config  0            [4:0]
-======  ==========  ======  ===========  =====================================
+======  ===========  ======  ===========  =====================================
+addr    name         access  reset        fields
+======  ===========  ======  ===========  =====================================
+0x000   CTRL         RW      0            [0] ENABLE
+0x004   STATUS       RO      0            [0] IDLE, [1] ACCEPTING
+0x008   EVENTS       RO      0            events ended by ``cand_last``
+0x00C   DROP_INNER   RO      0            inner stubs dropped
+0x010   DROP_OUTER   RO      0            outer stubs dropped
+0x014   DROP_EVENTS  RO      0            ``stub_last`` beats dropped
+0x018   TRUNCATED    RO      0            peaks dropped by the caps
+0x040   THRESH       config  0            [1:0] INNER, [9:8] OUTER
+0x044   BIN_ORIGIN   config  0            [11:0]
+0x048   BIN_SHIFT    config  0            [2:0]
+0x04C   Q_STEP       config  0            [7:0]
+0x050   RADIUS0      config  0            [11:0]
+0x054   RADIUS1      config  0            [11:0]
+0x058   RADIUS2      config  0            [11:0]
+0x05C   RADIUS3      config  0            [11:0]
+0x060   TOLERANCE    config  0            [4:0]
+0x064   MIN_DCURV    config  0            [4:0]
+======  ===========  ======  ===========  =====================================
 
 Counters are 32 bits and wrap. "config" means read and write, with writes
 refused unless IDLE. The final revision adds the bend windows (see below).
@@ -403,26 +403,26 @@ cycles after each ``bc_last``.
 
 ``kf_pairing``:
 
-===============  =====  ===  ==============================================
-port             width  dir  function
-===============  =====  ===  ==============================================
-clk, rst         1      in
-scan_en          1      in
-scan_in          16     in
-scan_out         16     out
-peak_outer_valid 4      in   one bit a partition
-peak_outer_ready 4      out
-peak_outer_done  4      in
-peak_outer_data  160    in   partition ``p`` in bits ``40 * p + 39 .. 40 * p``
-peak_inner_*     same   --   inner peaks, same layout
-cfg_radius       48     in   RADIUS3 .. RADIUS0, 12 bits each
-cfg_tolerance    5      in
-cfg_min_dcurv    5      in
-cand_valid       1      out
-cand_data        96     out
-cand_last        1      out
-pairing_empty    1      out  no event inside the partition
-===============  =====  ===  ==============================================
+================  =====  ===  ==============================================
+port              width  dir  function
+================  =====  ===  ==============================================
+clk, rst          1      in
+scan_en           1      in
+scan_in           16     in
+scan_out          16     out
+peak_outer_valid  4      in   one bit a partition
+peak_outer_ready  4      out
+peak_outer_done   4      in
+peak_outer_data   160    in   partition ``p`` in bits ``40 * p + 39 .. 40 * p``
+peak_inner_*      same   --   inner peaks, same layout
+cfg_radius        48     in   RADIUS3 .. RADIUS0, 12 bits each
+cfg_tolerance     5      in
+cfg_min_dcurv     5      in
+cand_valid        1      out
+cand_data         96     out
+cand_last         1      out
+pairing_empty     1      out  no event inside the partition
+================  =====  ===  ==============================================
 
 Configuration bus
 -----------------

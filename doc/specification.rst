@@ -239,14 +239,14 @@ total                                                 83
 That was the plan's budget with 7 cycles (4.9 ns) of margin. The design as
 built uses 6 of them, and the bench measures 87 to 89 cycles (run B01):
 
-==========================================================  ======
-step added to the plan's table                              cycles
-==========================================================  ======
-second broadcast stage beside the buffers (timing, R05)     1
-second slice on every peak port (timing, R03)               1
-accumulator, ``bc_last`` to the done beat (72, not 71)      1
-pairing, ready of the held inner ports after the outer list 1
-==========================================================  ======
+============================================================  ======
+step added to the plan's table                                cycles
+============================================================  ======
+second broadcast stage beside the buffers (timing, R05)       1
+second slice on every peak port (timing, R03)                 1
+accumulator, ``bc_last`` to the done beat (72, not 71)        1
+pairing, ready of the held inner ports after the outer list   1
+============================================================  ======
 
 The whole scan is always in the path,
 even when the first inner peak sits in bin 0, because the pairing starts on
@@ -345,12 +345,12 @@ plus its SRAM area. Utilization is standard-cell area over core area less
 macro area, and the cell area is that of the placed netlist, with scan flops,
 taps and repair buffers, because that is what the floorplan check holds.
 
-=============  ==================  ============  ===========  ==============
-partition      placed cell area    target        core (um)    die (um)
-=============  ==================  ============  ===========  ==============
-kf_accum       4,140 um2 (final)   62%           58.5 x 178.2 60.7 x 180.4
-kf_pairing     7,725 um2           60%           72.3 x 178.2 74.4 x 180.4
-=============  ==================  ============  ===========  ==============
+=============  ==================  ======  ============  ============
+partition      placed cell area    target  core (um)     die (um)
+=============  ==================  ======  ============  ============
+kf_accum       4,140 um2 (final)   62%     58.5 x 178.2  60.7 x 180.4
+kf_pairing     7,725 um2           60%     72.3 x 178.2  74.4 x 180.4
+=============  ==================  ======  ============  ============
 
 The accumulator core is 4,140 / 0.62 plus 3,745 um2 of SRAMs, 10,424 um2.
 All five partitions share one height, which follows from the 1.8 to 1

@@ -16,7 +16,7 @@ foreach lef [split [string trim $::env(PICTURE_LEFS)]] {
 read_def $def
 
 # Supply nets off: the grid would hide the placement
-save_image -width 1400 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $image

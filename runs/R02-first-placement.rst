@@ -6,13 +6,13 @@ synthesis, floorplan, scan swap, placement and scan stitch at 8 threads. The
 RTL was the working tree before the accumulator and top landed, so these
 figures are superseded by later runs; the run decided the next RTL change.
 
-=========  ======  ========  ===========  ========  ========
-level      cells   flops     utilization  WNS (ps)  TNS (ps)
-=========  ======  ========  ===========  ========  ========
-kf_accum   27,571  4,587     40.9%        +12.8     0
-kf_pairing 44,863  11,308    60.4%        +29.3     0
-ankaa_kf   38,106  11,183    20.9%        -471.2    -76,756
-=========  ======  ========  ===========  ========  ========
+==========  ======  ========  ===========  ========  ========
+level       cells   flops     utilization  WNS (ps)  TNS (ps)
+==========  ======  ========  ===========  ========  ========
+kf_accum    27,571  4,587     40.9%        +12.8     0
+kf_pairing  44,863  11,308    60.4%        +29.3     0
+ankaa_kf    38,106  11,183    20.9%        -471.2    -76,756
+==========  ======  ========  ===========  ========  ========
 
 Both partitions meet the clock. The top misses by far, on one structure::
 

@@ -1,17 +1,34 @@
 Runs
 ====
 
-One line a run that decided something. Figures are at the SS corner with
-placement parasitics unless the record says otherwise. Area is standard-cell
-area of the level itself, without macros or partitions.
+One line a run that decided something. WNS and TNS are setup figures at the
+SS corner, after the stage named, with placement or global-route parasitics.
+Hold is with ideal clocks. Overflow is in global-route tracks. Area is the
+standard-cell area of the level itself, without macros or partitions. B01
+holds the bench figures.
 
-====  ==========================  =========  ==========  ==========  =========  ========  =====  ========  ================================
-run   level                       stage      WNS (ps)    TNS (ps)    hold (ps)  overflow  DRC    area um2  record
-====  ==========================  =========  ==========  ==========  =========  ========  =====  ========  ================================
-R01   kf_accum at COLUMNS 4..10   synthesis  --          --          --         --        --     see rec.  `R01 <R01-columns.rst>`_
-R02   kf_accum                    placement  +12.8       0           +19.1      not run   --     3,804     `R02 <R02-first-placement.rst>`_
-R02   kf_pairing                  placement  +29.3       0           +16.2      not run   --     7,744     `R02 <R02-first-placement.rst>`_
-R02   ankaa_kf                    placement  -471.2      -76,756     +16.8      not run   --     6,445     `R02 <R02-first-placement.rst>`_
-====  ==========================  =========  ==========  ==========  =========  ========  =====  ========  ================================
+====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
+run   level                       stage         WNS (ps)    TNS (ps)    hold (ps)  overflow   DRC    area um2   record
+====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
+R01   kf_accum at COLUMNS 4..10   synthesis     --          --          --         --         --     see rec.   `R01 <R01-columns.rst>`_
+R02   kf_accum                    placement     +12.8       0           +19.1      not run    --     3,804      `R02 <R02-first-placement.rst>`_
+R02   kf_pairing                  placement     +29.3       0           +16.2      not run    --     7,744      `R02 <R02-first-placement.rst>`_
+R02   ankaa_kf                    placement     -471.2      -76,756     +16.8      not run    --     6,445      `R02 <R02-first-placement.rst>`_
+R03   kf_accum base               global route  +20.2       0           +18.8      9          --     3,831      `R03 <R03-floorplan.rst>`_
+R03   kf_accum final              global route  -0.7        --          +15.7      17         --     4,143      `R03 <R03-floorplan.rst>`_
+R03   kf_pairing                  global route  +24.3       0           +17.0      1          --     7,570      `R03 <R03-floorplan.rst>`_
+R03   ankaa_kf base               global route  -90.1       -2,793      +35.3      7,398      --     6,603      `R03 <R03-floorplan.rst>`_
+R03   ankaa_kf final              global route  -136.6      -190,417    +3.5       16,178     --     6,662      `R03 <R03-floorplan.rst>`_
+R04   ankaa_kf base               placement     -22.5       -22.5       +17.2      not run    --     --         `R04 <R04-top-rtl.rst>`_
+R04   ankaa_kf final              placement     -38.3       -116.7      +17.3      not run    --     --         `R04 <R04-top-rtl.rst>`_
+R05   ankaa_kf base               placement     +1.0        0           +26.3      not run    --     --         `R05 <R05-top-rtl.rst>`_
+R05   ankaa_kf final              placement     -117.5      -8,396      +2.6       not run    --     --         `R05 <R05-top-rtl.rst>`_
+R06   kf_accum base               global route  +20.2       0           +18.8      9          --     3,831      `R06 <R06-placed.rst>`_
+R06   kf_accum final              placement     +18.2       0           +15.7      not run    --     4,143      `R06 <R06-placed.rst>`_
+R06   kf_pairing                  global route  +24.3       0           +17.0      1          --     7,570      `R06 <R06-placed.rst>`_
+R06   ankaa_kf base               global route  -72.2       -1,098      +31.0      7,615      --     7,181      `R06 <R06-placed.rst>`_
+R06   ankaa_kf final              placement     +17.4       0           +7.6       not run    --     7,159      `R06 <R06-placed.rst>`_
+====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
-DRC is the router's count and stays empty until detailed routing.
+DRC is the router's count and stays empty until detailed routing. The R03
+top rows ran on the RTL of commit 32d5b24, before the top's timing changes.
