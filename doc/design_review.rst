@@ -51,7 +51,8 @@ planned does not exist yet.
        2c - (4 * COLUMNS - 1), the base term is formed once per stub, and
        column fields are clog2(4 * COLUMNS) bits wide.
      - ``+test=extremes`` with tracks of both charges at the extreme columns
-       of every partition. Synthesis at ``COLUMNS`` = 8 (planned).
+       of every partition. Synthesis at ``COLUMNS`` = 4, 6, 8 and 10 (run
+       R01).
    * - DR-4
      - high
      - The clear pass after reset tested words against the threshold.
@@ -115,8 +116,10 @@ planned does not exist yet.
      - Outline of about 455 by 252 um, with partitions of about 83 by 220 um
        (accumulator) and 58 by 220 um (pairing). The final size follows from
        the final-RTL synthesis at RTL freeze.
-     - Utilization script on the first placed layouts of both revisions
-       (planned).
+     - The floorplan check (``make checked``) on the placed layouts of both
+       revisions: 57.3% and 62.0% for the accumulator, 58.8% for the pairing
+       (run R06). The outline is 394.1 by 219.0 um, sized from the final
+       revision's synthesis.
    * - DR-11
      - medium
      - With the clock latency to the east-edge output registers counted
@@ -134,8 +137,10 @@ planned does not exist yet.
        needs more than 85% of its M4 and M6 tracks.
      - Corridors of 16 um, which also hold the top's registers, apart from
        the 6 um plain channels.
-     - Global-route congestion map of the top after its first placement
-       (planned).
+     - Corridor cuts of the top's global route (runs R03 and R06): at most
+       68% of M4 in the 20.3 um north corridor and 77% in the 16.2 um south
+       corridor. The top's remaining overflow lies where the west strip
+       meets the north corridor, not in the corridors.
    * - DR-13
      - high
      - A reset with ``rst_n`` alone held both readout bus stages at zero. The
@@ -156,6 +161,17 @@ planned does not exist yet.
        every candidate and the ``cand_last`` beat.
      - ``+test=core_reset`` and ``+test=enable``, which check the tags
        against ``stub_event`` after a reset and after a disabled period.
+
+   * - DR-15
+     - medium
+     - Found at integration. After a core reset the accumulators reported
+       contents during their 64-cycle clear pass, so ``STATUS.IDLE`` stayed 0
+       and a configuration write in the first ``pclk`` cycle after ``rst_n``
+       rose was refused, against the interface's rule that such an access is
+       performed.
+     - The clear pass holds no event, so a partition reports empty during it.
+     - ``+test=core_reset`` writes THRESH in the first ``pclk`` cycle after
+       the reset and expects it performed; it failed on the earlier RTL.
 
 The other testbench runs cover the latency figure (``+test=latency``), an APB
 reset alone (``+test=apb_reset``), the drop rules (``+test=overflow``), random
