@@ -193,8 +193,14 @@ SIGNOFF ?= signoff
 CI = $(BUILD)/ci
 levels = kf_accum kf_pairing ankaa_kf
 
-.PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check
+.PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check tools.check
 ci: ci.function ci.mutants ci.early ci.check
+
+# The flow's tools must be on PATH before any stage starts
+tools.check:
+	@for tool in $(GATESYN) $(LAYPNR); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 ci.function:
 	for level in $(levels); do \

@@ -117,9 +117,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # No chain may end on the first stage of a synchronizer, whose output is
   # not yet settled in function.
-  set last [lindex $order end 0]
-  if {[string match *meta* [$last getName]] && [llength $order] > 1} {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  # Two such stages can sit side by side, so the nearest flop that is not one
+  # moves to the end.
+  set index [expr {[llength $order] - 1}]
+  while {$index > 0 && [string match *meta* [[lindex $order $index 0] getName]]} {
+    incr index -1
+  }
+  if {$index < [llength $order] - 1} {
+    set moved [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $moved
   }
 
   # At the top the chain first runs through the top's segment and then into
