@@ -3,7 +3,10 @@ R06: every level placed within the target, both revisions
 
 Commit b2c3a98 placed all three levels in both revisions (``make placed
 final.placed``, two jobs of four threads) and globally routed the base
-revision (``make routed``). Cells include the scan flops and taps, and hold
+revision (``make routed``). The CI run on it then failed the floorplan check
+of the final revision's top, whose chain 13 ended on a synchronizer's first
+stage; commit a5fed6e fixed the stitching, which moved only the final top's
+figures (its row below is from a5fed6e). Cells include the scan flops and taps, and hold
 is with ideal clocks.
 
 =============  =====  ======  ===========  ========  ========  =========  =====
@@ -13,12 +16,12 @@ kf_accum       base   28,152  57.3%        +22.3     0         +18.8      1.8%
 kf_accum       final  30,527  62.0%        +18.2     0         +15.7      2.0%
 kf_pairing     both   42,521  58.8%        +25.4     0         +17.0      3.9%
 ankaa_kf       base   46,064  25.9%        -24.9     -41.9     +31.0      0.1%
-ankaa_kf       final  46,429  25.8%        +17.4     0         +7.6       0.1%
+ankaa_kf       final  46,387  25.7%        +21.3     0         +13.0      0.1%
 =============  =====  ======  ===========  ========  ========  =========  =====
 
 Every level is within the -35 ps target in both revisions. In all, the base
 revision places 201,200 instances against the plan's 312,000, and the final
-one 211,100 against 336,000 (run R01 explains the accumulator's size).
+one 211,000 against 336,000 (run R01 explains the accumulator's size).
 
 Global route of the base revision:
 

@@ -27,7 +27,7 @@ R06   kf_accum base               global route  +20.2       0           +18.8   
 R06   kf_accum final              placement     +18.2       0           +15.7      not run    --     4,143      `R06 <R06-placed.rst>`_
 R06   kf_pairing                  global route  +24.3       0           +17.0      1          --     7,570      `R06 <R06-placed.rst>`_
 R06   ankaa_kf base               global route  -72.2       -1,098      +31.0      7,615      --     7,181      `R06 <R06-placed.rst>`_
-R06   ankaa_kf final              placement     +17.4       0           +7.6       not run    --     7,159      `R06 <R06-placed.rst>`_
+R06   ankaa_kf final              placement     +21.3       0           +13.0      not run    --     7,149      `R06 <R06-placed.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
 DRC is the router's count and stays empty until detailed routing. The R03
