@@ -173,8 +173,11 @@ Broadcast
 Each buffer drains one entry a cycle on its own until both heads are an
 event's end. The two ends then leave together as ``bc_last`` with the event
 tag, and the broadcast holds for 64 cycles while the banks scan. It also holds
-while any partition asserts ``accum_busy``. One more register stage drives the
-broadcast into the four partitions from the north corridor.
+while any partition asserts ``accum_busy``. The broadcast is registered once
+beside the buffers and once more in four copies, each in the north corridor
+over its partition's stub pins, with only wire between the two stages. With a
+single stage the pop decision had to cross the die within the cycle, and the
+final revision's top missed by 117 ps (run R05).
 
 Readout bus
 ~~~~~~~~~~~
