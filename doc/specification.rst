@@ -192,11 +192,16 @@ whenever ``clk`` runs, also while ``rst_n`` is asserted.
 Peak slices and candidates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the eight peak ports passes one register slice in the south corridor.
-The slice registers ``ready`` as well (a two-entry skid buffer), so a port
-still moves one beat a cycle. The top adds the truncation counts of the done
-beats into ``TRUNCATED``. Candidates get one more register stage beside their
-pins on the east edge, and every ``cand_last`` is counted into ``EVENTS``.
+Each of the eight peak ports passes two register slices in the south
+corridor, one under its partition and one beside the pairing, so that no
+valid or ready wire crosses the corridor within a cycle. A single slice
+beside the pairing left ``peak_inner_ready`` 73 ps short at ``u_accum0``
+(run R03). Each slice registers ``ready`` as well (a two-entry skid buffer),
+so a port still moves one beat a cycle. The top adds the truncation counts of
+the done beats into ``TRUNCATED``. Candidates get one more register stage
+beside their pins on the east edge, and every ``cand_last`` is counted into
+``EVENTS`` from a copy of that register, so the pin registers drive only
+their pins.
 
 APB and register file
 ~~~~~~~~~~~~~~~~~~~~~
