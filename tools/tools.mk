@@ -22,3 +22,7 @@ synth_liberty = $(foreach vt,LVT RVT SLVT, \
 # Files whose content decides a synthesis or layout run
 synth_inputs = tools/synth.tcl tools/tools.mk
 pnr_inputs = tools/tools.mk
+
+# Four-state simulation, compiled and run at once; exits 1 on $error
+POPPY ?= poppy
+xcheck_run = $(POPPY) sim -f $(2) --top ankaa_kf_xcheck_tb --seed 1 > $(1) 2>&1
