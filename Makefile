@@ -194,7 +194,7 @@ CI = $(BUILD)/ci
 levels = kf_accum kf_pairing ankaa_kf
 
 .PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check tools.check
-ci: ci.function ci.mutants ci.early ci.check
+ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck
 
 # The flow's tools must be on PATH before any stage starts
 tools.check:
@@ -218,3 +218,26 @@ ci.early: ci.flow
 	done
 
 ci.check: ci.flow checked final.checked
+
+# ---------------------------------------------------------------------------
+# Four-state check after reset
+# Every input known, both resets applied: no control output may then be
+# unknown (design review DR-4 and DR-5). Run on the RTL of each revision.
+
+.PHONY: xcheck final.xcheck
+
+# $(call xcheck_level,folder,RTL folder)
+define xcheck_level
+	@mkdir -p $(1)
+	printf '%s\n' $(2)/kf_pkg.sv models/fakeregfile_64x64.sv models/ICGx2_ASAP7_75t_L.sv \
+	  $$(ls $(2)/*.sv | grep -v /kf_pkg.sv) tb/ankaa_kf_xcheck_tb.sv > $(1)/files.f
+	$(call xcheck_run,$(1)/run.log,$(1)/files.f) || { grep -E 'unknown|FAIL' $(1)/run.log | head; exit 1; }
+	@grep -q 'XCHECK PASS' $(1)/run.log
+	@echo "xcheck $(2): pass"
+endef
+
+xcheck:
+	$(call xcheck_level,$(BUILD)/xcheck,rtl)
+
+final.xcheck: $(FINAL)/src/.patched
+	$(call xcheck_level,$(FINAL)/xcheck,$(FINAL)/src/rtl)

@@ -60,15 +60,17 @@ planned does not exist yet.
        four-state simulation ``peak_valid`` and ``cand_valid`` went unknown.
      - The pass after reset only writes zero, with no peak test and no done
        beat.
-     - ``+test=core_reset`` with the banks full of votes. Four-state
-       simulation after reset (planned).
+     - ``+test=core_reset`` with the banks full of votes. The four-state
+       check after reset (``make xcheck``) on both revisions.
    * - DR-5
      - high
      - Flops behind clock gates saw no edge during reset, so queue pointers,
        list valid bits and thresholds kept unknown values.
      - ``kf_clock_gate`` ORs the synchronous reset into its enable.
-     - Four-state simulation after reset in which no control output is
-       unknown (planned, with the layout work).
+     - The four-state check after reset (``make xcheck``, in CI): every
+       input known, both resets applied, then 3,000 cycles and one APB read
+       with no control output unknown. It failed on a copy whose
+       ``pslverr`` had lost its reset.
    * - DR-6
      - high
      - With one in-order peak port per partition, an inner stream that ended

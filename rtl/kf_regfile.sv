@@ -94,6 +94,7 @@ module kf_regfile (
   logic [31:0]                      dropped_events;
   logic [31:0]                      truncated_peaks;
   logic [SUM_W-1:0]                 truncated_sum;
+  logic                             pairs_pending;
   logic [SUM_W-1:0]                 truncated_total;
 
   kf_sync u_request_sync (
@@ -279,8 +280,6 @@ module kf_regfile (
         truncated_pair[i] <= 10'(truncated[2*i]) + 10'(truncated[2*i+1]);
     end
   end
-
-  logic pairs_pending;
 
   always_comb begin
     pairs_pending = 1'b0;
