@@ -7,8 +7,9 @@ LAYPNR ?= laypnr
 # the recipe's environment.
 synth_run = $(GATESYN) tools/synth.tcl > $(1) 2>&1
 
-# $(call pnr_run,log,script): one layout stage, ending when the script ends
-pnr_run = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(2) > $(1) 2>&1
+# $(call pnr_run,log,script[,threads]): one layout stage, ending when the
+# script ends
+pnr_run = $(LAYPNR) -no_init -no_splash -threads $(or $(3),$(THREADS)) -exit $(2) > $(1) 2>&1
 
 # Libraries as synthesis reads them: standard cells of the slow corner, LVT
 # first since the first file sets the units, and the macros last
@@ -26,3 +27,7 @@ pnr_inputs = tools/tools.mk
 # Four-state simulation, compiled and run at once; exits 1 on $error
 POPPY ?= poppy
 xcheck_run = $(POPPY) sim -f $(2) --top ankaa_kf_xcheck_tb --seed 1 > $(1) 2>&1
+
+# Layout steps with the layout tool's own commands, sourced by flow/common.tcl
+export PNR_STEPS = tools/pnr_steps.tcl
+pnr_inputs += tools/pnr_steps.tcl

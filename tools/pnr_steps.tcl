@@ -1,0 +1,25 @@
+# Layout steps that need the layout tool's own commands. The stage scripts in
+# flow/ call these procedures, so that they keep to OpenROAD's commands.
+
+# Clock tree whose skew stays within max_skew (ps) rather than being spent on
+# timing
+proc build_clock_tree {root buffers max_skew} {
+  clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
+}
+
+# Repair on extracted parasitics after detailed routing: setup, hold to the
+# margin (ps), slew and load, each round routed and extracted again; then the
+# last router markers mended and the wiring checked by metal
+proc finish_routing {rules hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+  set left [finish_route]
+  puts "router markers left: $left"
+  set faults [check_wiring]
+  puts "wiring faults: $faults"
+}
+
+# GDS of the routed design: the cells' layouts merged under the database's
+# own shapes; cells matching allow_empty may have no layout
+proc write_layout_gds {file technology cells allow_empty} {
+  write_gds -tech $technology -cells $cells -allow_empty $allow_empty $file
+}
