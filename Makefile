@@ -1,6 +1,8 @@
 # Ankaa-KF implementation flow
 
 THREADS ?= 8
+# Clock tree and routing run two levels side by side, at a fixed count each
+ROUTE_THREADS ?= 7
 BUILD = build
 FINAL = $(BUILD)/final
 FINAL_PATCH ?= eco/bend_filter.patch
@@ -91,9 +93,13 @@ $(1)$(2).synth: $(3)/$(2)/1_synth.v
 $(1)$(2).floorplan: $(3)/$(2)/2_floorplan.odb
 $(1)$(2).place: $(3)/$(2)/3_place.odb
 $(1)$(2).groute: $(3)/$(2)/4_groute.odb
+$(1)$(2).cts: $(3)/$(2)/5_cts.odb
+$(1)$(2).route: $(3)/$(2)/6_route.odb
+$(1)$(2).final: $(3)/$(2)/6_final.odb
 $(1)$(2).views: $(3)/$(2)/views/$(2)_SS.lib
 $(1)$(2).picture: $(PICTURES)/$(1)$(2).png
-.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).views $(1)$(2).check \
+.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).cts $(1)$(2).route $(1)$(2).final \
+  $(1)$(2).views $(1)$(2).check \
   $(1)$(2).picture
 
 # Synthesis
@@ -143,11 +149,42 @@ $(3)/$(2)/4_groute.odb: $(3)/$(2)/4_groute.stamp | $(3)/$(2)/3_place.odb
 	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
 	$$(call pnr_run,$(3)/$(2)/logs/4_groute.log,flow/stages/groute.tcl)
 
-# Abstract views for the top, the slow corner last
-$(3)/$(2)/views.stamp: FORCE $(3)/$(2)/3_place.stamp
-	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/views.tcl flow/common.tcl $(pnr_inputs),)
+# Clock tree, with repair at the slow and fast corners
+$(3)/$(2)/5_cts.stamp: FORCE $(3)/$(2)/3_place.stamp
+	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/cts.tcl flow/common.tcl flow/report.tcl \
+	  flow/$(2)/setup.tcl flow/$(2)/clock.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc \
+	  $(pnr_inputs),$(ROUTE_THREADS))
 
-$(3)/$(2)/views/$(2)_SS.lib: $(3)/$(2)/views.stamp | $(3)/$(2)/3_place.odb
+$(3)/$(2)/5_cts.odb: $(3)/$(2)/5_cts.stamp | $(3)/$(2)/3_place.odb
+	CORNERS="SS FF" DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/5_cts.log,flow/stages/cts.tcl,$(ROUTE_THREADS))
+
+# Routing, with repair on extracted parasitics
+$(3)/$(2)/6_route.stamp: FORCE $(3)/$(2)/5_cts.stamp
+	$$(call stamp,$$@,$(3)/$(2)/5_cts.stamp flow/stages/route.tcl flow/common.tcl \
+	  flow/$(2)/setup.tcl flow/$(2)/clock.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc \
+	  $(pnr_inputs),$(ROUTE_THREADS))
+
+$(3)/$(2)/6_route.odb: $(3)/$(2)/6_route.stamp | $(3)/$(2)/5_cts.odb
+	CORNERS="SS FF" DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/6_route.log,flow/stages/route.tcl,$(ROUTE_THREADS))
+
+# Final database, netlist, parasitics and GDS, with the partitions' GDS
+$(3)/$(2)/6_final.stamp: FORCE $(3)/$(2)/6_route.stamp $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp)
+	$$(call stamp,$$@,$(3)/$(2)/6_route.stamp flow/stages/final.tcl flow/common.tcl flow/report.tcl \
+	  $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp) $(pnr_inputs),$(ROUTE_THREADS))
+
+$(3)/$(2)/6_final.odb: $(3)/$(2)/6_final.stamp | $(3)/$(2)/6_route.odb \
+  $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.odb)
+	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/6_final.log,flow/stages/final.tcl,$(ROUTE_THREADS))
+
+# Abstract views for the top from the routed partition and its extracted
+# parasitics, one corner a session, the slow corner last
+$(3)/$(2)/views.stamp: FORCE $(3)/$(2)/6_final.stamp
+	$$(call stamp,$$@,$(3)/$(2)/6_final.stamp flow/stages/views.tcl flow/common.tcl $(pnr_inputs),)
+
+$(3)/$(2)/views/$(2)_SS.lib: $(3)/$(2)/views.stamp | $(3)/$(2)/6_final.odb
 	for corner in FF TT SS; do \
 	  CORNER=$$$$corner DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
 	  $$(call pnr_run,$(3)/$(2)/logs/views_$$$$corner.log,flow/stages/views.tcl) || exit 1; \
@@ -241,3 +278,47 @@ xcheck:
 
 final.xcheck: $(FINAL)/src/.patched
 	$(call xcheck_level,$(FINAL)/xcheck,$(FINAL)/src/rtl)
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# The routed top with its routed partitions and their own parasitics, each
+# mode at the slow and fast corner, one session each
+
+.PHONY: flat_timing final.flat_timing
+
+# $(call flat_timing_run,revision folder)
+define flat_timing_run
+	@mkdir -p $(1)/flat
+	for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode CORNER=$$corner FLAT_REVISION=$(1) REPORTS_DIR=$(1)/flat \
+	  $(call pnr_run,$(1)/flat/$${mode}_$${corner}.log,flow/flat_timing.tcl) \
+	    || { tail -3 $(1)/flat/$${mode}_$${corner}.log; failed=1; }; \
+	  grep -h 'FLAT TIMING' $(1)/flat/$${mode}_$${corner}.log; \
+	done; done; test -z "$$failed"
+endef
+
+flat_timing: $(BUILD)/ankaa_kf/6_final.odb
+	$(call flat_timing_run,$(BUILD))
+
+final.flat_timing: $(FINAL)/ankaa_kf/6_final.odb
+	$(call flat_timing_run,$(FINAL))
+
+# Clock insertion delay and skew of each routed level at the slow and fast
+# corners; across the hierarchy they come with the flat timing
+.PHONY: clock_report final.clock_report
+
+# $(call clock_report_run,revision folder)
+define clock_report_run
+	for level in $(levels); do for corner in SS FF; do \
+	  CORNER=$$corner DESIGN_NAME=$$level RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
+	  $(call pnr_run,$(1)/$$level/logs/clock_$$corner.log,flow/clock_report.tcl) \
+	    || { tail -3 $(1)/$$level/logs/clock_$$corner.log; exit 1; }; \
+	  tail -1 $(1)/$$level/reports/clock_$$corner.rpt; \
+	done; done
+endef
+
+clock_report: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
+	$(call clock_report_run,$(BUILD))
+
+final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
+	$(call clock_report_run,$(FINAL))

@@ -9,20 +9,38 @@ file mkdir $reports
 
 source flow/$design/setup.tcl
 
-# Liberty of one corner, LVT first
+# Steps that the layout tool provides as procedures (build_clock_tree,
+# finish_routing, write_layout_gds)
+source $::env(PNR_STEPS)
+
+# Liberty of one corner, or of several where CORNERS names them (the
+# slow corner first, so that reports and repairs take it as the main one),
+# LVT first
 # The packed files of the platform are read from unpacked copies in the
 # build folder.
 set objects $::env(OBJECTS_DIR)
-foreach vt {LVT RVT SLVT} {
-  read_liberty $objects/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib
-  read_liberty $objects/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
-  read_liberty $objects/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib
-  read_liberty $objects/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+proc read_corner_liberty {corner args} {
+  global objects platform blocks
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$args $objects/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib
+    read_liberty {*}$args $objects/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
+    read_liberty {*}$args $objects/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib
+    read_liberty {*}$args $objects/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty {*}$args $platform/lib/NLDM/fakeregfile_64x64.lib
+  foreach block $blocks {
+    read_liberty {*}$args $::env(VIEWS_DIR)/$block/views/${block}_$corner.lib
+  }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-foreach block $blocks {
-  read_liberty $::env(VIEWS_DIR)/$block/views/${block}_$corner.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach one $corners {
+    read_corner_liberty $one -corner $one
+  }
+} else {
+  read_corner_liberty $corner
 }
 
 # Design: a netlist with the LEF views, or an earlier stage's database
@@ -51,3 +69,15 @@ set_dont_use *_ASAP7_75t_SL
 # Repairs may size the scan flops that the swap put in, though they add none,
 # so that a port or reset register can drive its long wire.
 unset_dont_use [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_R}]
+
+# Hold repair of the scan shift paths: the function constraints hold scan_en
+# at 0, so the paths into the scan inputs are repaired under the shift
+# constraints, and the function constraints are then read again.
+proc repair_shift_hold {sdc margin} {
+  set shift [string map {.func.sdc .shift.sdc} $sdc]
+  read_sdc $shift
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $margin
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}

@@ -5,7 +5,7 @@ set report $reports/$stage.rpt
 set block [ord::get_db_block]
 set micron [[$block getTech] getDbUnitsPerMicron]
 
-# Cell mix
+# Cell mix, without fillers and taps
 set cells 0
 set flops 0
 set scan_flops 0
@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     incr macros
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
     continue
   }
   incr cells

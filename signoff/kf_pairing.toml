@@ -3,7 +3,8 @@ design = "designs/kf_pairing.json"
 
 [files]
 synth = "build/kf_pairing/1_synth.v"
-def = "build/kf_pairing/3_place.def"
+def = "build/kf_pairing/6_final.def"
+gds = "build/kf_pairing/6_final.gds"
 
 # Port budgets of the partition: the top's registers stand one hop away
 [[timing.port]]

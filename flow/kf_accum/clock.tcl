@@ -4,8 +4,14 @@
 # the platform's default, which is about 2.7 times the resistance.
 set_wire_rc -clock -layer M5
 
-# The SRAMs' clock pins are taken off clk for the tree builder and hung on
-# the register tree afterwards, since a macro tree of their own clocks them
-# well ahead of the vote flops.
-set clock_sram_pins {rclk wclk}
+# The SRAMs stay on the register tree. Hung by hand on the nearest ungated
+# leaf after the tree was built, their clock came 190 ps after the vote
+# flops, and setup failed by 606 ps (runs/R07-clock-tree.rst).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# The tree keeps its skew within this bound rather than spending it on
+# timing, since the port registers must stand within 30 ps of the mean.
+set clock_max_skew 20
+# Hold is repaired at the fast corner to this margin, for the few
+# picoseconds that flat timing reads worse than the level alone.
+set hold_margin 8

@@ -1,10 +1,12 @@
-# Abstract views of a placed partition for the top: LEF once, and Liberty
+# Abstract views of a routed partition for the top: LEF once, and Liberty
 # for the corner of this session alone, since a session with several
 # corners gives every view the slow clock-to-output
 
-set input $::env(RESULTS_DIR)/3_place.odb
+set input $::env(RESULTS_DIR)/6_final.odb
 source flow/common.tcl
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # The clock port's boundary driver would be counted into every arc of the
 # timing model, although the top's own tree drives this pin
@@ -13,7 +15,7 @@ set_drive 0 [get_ports clk]
 set views $results/views
 file mkdir $views
 
-estimate_parasitics -placement
+read_spef $results/6_final.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib.part
 file rename -force $views/${design}_$corner.lib.part $views/${design}_$corner.lib
 

@@ -1,0 +1,33 @@
+# Clock tree: a built tree on every register and SRAM clock pin, port
+# budgets against the tree's mean arrival, then setup and hold repair at the
+# slow and fast corners
+
+set input $::env(RESULTS_DIR)/3_place.odb
+source flow/common.tcl
+read_sdc $sdc
+source flow/$design/clock.tcl
+
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+build_clock_tree [lindex $clock_buffers end] $clock_buffers $clock_max_skew
+
+# Port budgets now count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $sdc $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set stage 5_cts
+set timed 1
+source flow/report.tcl
+report_clock_skew >> $reports/5_cts.rpt
+
+write_db $results/5_cts.odb
+write_def $results/5_cts.def

@@ -1,0 +1,30 @@
+# Routing: global route with repair on its parasitics, detailed route and
+# repair on extracted parasitics
+
+set input $::env(RESULTS_DIR)/5_cts.odb
+source flow/common.tcl
+source flow/$design/clock.tcl
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set rules $platform/rcx_patterns.rules
+
+# A quarter of every layer is held back for the detailed router.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+
+# Repair on global-route parasitics, then the route again for what moved
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $sdc $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+finish_routing $rules $hold_margin
+
+write_db $results/6_route.odb
