@@ -11,7 +11,8 @@ proc build_clock_tree {root buffers max_skew} {
 # margin (ps), slew and load, each round routed and extracted again; then the
 # last router markers mended and the wiring checked by metal
 proc finish_routing {rules hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+    -design_args {-case_ports}
   set left [finish_route]
   puts "router markers left: $left"
   set faults [check_wiring]
@@ -22,4 +23,10 @@ proc finish_routing {rules hold_margin} {
 # own shapes; cells matching allow_empty may have no layout
 proc write_layout_gds {file technology cells allow_empty} {
   write_gds -tech $technology -cells $cells -allow_empty $allow_empty $file
+}
+
+# Slew, load and fanout repair that also buffers the nets of ports under
+# case analysis (scan_en), keeping margin percent of each slew limit
+proc repair_limits {margin} {
+  repair_design -case_ports -slew_margin $margin
 }
