@@ -1,5 +1,5 @@
-# Holds a placed design to its floorplan and scan targets: utilization,
-# macro keep-outs and orientation, outline and channels, pin sides, routing
+# Holds a placed or routed design to its floorplan and scan targets:
+# utilization, SLVT share, macro keep-outs and orientation, outline and channels, pin sides, routing
 # layers, scan flops and the 16 chains. Ends with exit 1 on any miss.
 
 set design $::env(DESIGN_NAME)
@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
@@ -50,6 +50,25 @@ if {$utilization > $max_utilization} {
 }
 if {$utilization < $min_utilization} {
   fail [format "utilization %.1f%% under %.0f%%" [expr {100 * $utilization}] [expr {100 * $min_utilization}]]
+}
+
+# SLVT share of the instances, fillers and taps aside, at most 25%
+set counted 0
+set slvt 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name]} {
+    continue
+  }
+  incr counted
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max($counted, 1)}]
+puts [format "SLVT %d of %d instances, %.1f%% (at most 25%%)" $slvt $counted $slvt_share]
+if {$slvt_share > 25.0} {
+  fail [format "SLVT share %.1f%% over 25%%" $slvt_share]
 }
 
 # Macros: inside the core, apart, and no cell within the keep-out

@@ -81,3 +81,59 @@ proc repair_shift_hold {sdc margin} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
+
+# Cells that a step adds inside a placement guide (port buffers, repair and
+# clock buffers) join that guide's group, since the placer keeps a guide's
+# box for its own group and would otherwise legalize them outside it, often
+# far from their loads.
+proc adopt_guided_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  if {![llength $boxes]} {
+    return
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "cells joined to placement guides: $adopted"
+}
+
+# The placement guides hold the logic during placement only. The clock tree
+# builder legalizes its buffers without regard to groups, so they are
+# removed before the tree, and the cells stay where the placement put them.
+proc release_guides {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    incr released
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "placement guides released: $released"
+}

@@ -37,15 +37,18 @@ puts [format "east strip %.3f um, corridors %.3f and %.3f um" $east_strip [expr 
 
 # Pins
 # The readout bus enters and leaves at the north end of the west and east
-# edges, next to its register stages at the ends of the strips, and the stub
-# streams enter just below it. Candidates leave east beside the output
+# edges, level with the north corridor that carries it, on three layers in
+# turn. Spread over 54 um of each edge on M4 alone, it had to climb the west
+# strip's east side to reach the corridor, and that side was the top's worst
+# global-route crowding. The stub streams enter below it. Candidates leave east beside the output
 # registers, and APB, clock, resets and scan come in on the south edge.
 # Every scan chain ends in the pairing, so scan_out leaves under it.
 lassign $die die_x0 die_y0 die_x1 die_y1
 set north_end [expr {$die_y1 - 2.0}]
-place_pin_row $west_pins left [expr {$north_end - 54.0}] $north_end 0.192 M4
+set corridor_y0 [expr {$y + $height}]
+place_pin_row $west_pins left $corridor_y0 $north_end 0.07 {M2 M4 M6}
 place_pin_row $west_stub_pins left [expr {$north_end - 100.0}] [expr {$north_end - 56.0}] 0.384 M4
-place_pin_row $east_pins right [expr {$north_end - 54.0}] $north_end 0.192 M4
+place_pin_row $east_pins right $corridor_y0 $north_end 0.07 {M2 M4 M6}
 place_pin_row $east_candidate_pins right [expr {$north_end - 100.0}] [expr {$north_end - 56.0}] 0.384 M4
 place_pin_row $south_pins bottom [expr {$die_x1 / 2 - 40.0}] [expr {$die_x1 / 2 + 40.0}] 0.384 M5
 set pairing [[$block findInst u_pairing] getBBox]
@@ -69,6 +72,9 @@ proc guide {name box patterns} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     set inst_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
@@ -88,9 +94,26 @@ foreach name $order {
 }
 lassign [dict get $partition_box u_accum0] west_edge partition_y0 - partition_y1
 
-guide west [list $core_x0 $core_y0 [expr {$west_edge - $macro_halo_x}] $core_y1] {
-  u_input.* u_inner_buffer.* u_outer_buffer.* u_broadcast.hold* u_broadcast.west_*
-  u_daq.west_stage*
+# The two stub buffers stand side by side, each the full height of the strip
+# below the corridor, with their heads at the top beside the broadcast. One
+# above the other, the lower buffer's head had to run up through the upper
+# one, and the repair buffers of those wires lined the strip's east side,
+# where the top's global route was most crowded. The outer stream's input
+# registers join its buffer, the rest of the input logic the inner one.
+set strip_x1 [expr {$west_edge - $macro_halo_x}]
+set strip_middle [expr {($core_x0 + $strip_x1) / 2.0}]
+guide west_outer [list $strip_middle $core_y0 $strip_x1 $partition_y1] {
+  u_outer_buffer.* u_input.outer_*
+}
+guide west_inner [list $core_x0 $core_y0 $strip_middle $partition_y1] {
+  u_inner_buffer.* u_input.*
+}
+
+# The readout bus's first stage and the broadcast's first stage and hold
+# logic stand at the top of the strip, level with the north corridor, so that their outputs run
+# straight east in it.
+guide northwest [list $core_x0 $partition_y1 $strip_x1 $core_y1] {
+  u_broadcast.west_* u_broadcast.hold* u_daq.west_stage*
 }
 
 # Each broadcast copy is a slice of the flattened register words: 48 bits of
@@ -148,6 +171,6 @@ proc guide_port_cells {name patterns} {
   }
   puts "guide $name: $count port cells"
 }
-guide_port_cells west $west_pins
+guide_port_cells northwest $west_pins
 guide_port_cells east $east_candidate_pins
 guide_port_cells northeast $east_pins

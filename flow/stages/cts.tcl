@@ -7,6 +7,7 @@ source flow/common.tcl
 read_sdc $sdc
 source flow/$design/clock.tcl
 
+release_guides
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 build_clock_tree [lindex $clock_buffers end] $clock_buffers $clock_max_skew
 
@@ -17,9 +18,11 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_nets
+repair_limits 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $sdc $hold_margin
+adopt_guided_cells
 detailed_placement
 check_placement
 

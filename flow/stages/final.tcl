@@ -20,6 +20,11 @@ write_verilog $results/6_final.v
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $results/6_final.spef
+
+# The report reads the written parasitics back, as the top and the flat
+# timing do, since the session's own extraction read hold 30 to 50 ps worse
+# than the same SPEF read back.
+read_spef $results/6_final.spef
 set stage 6_final
 set timed 1
 source flow/report.tcl

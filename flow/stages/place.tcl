@@ -16,12 +16,14 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # scan_en is held by case analysis in function, so its tree is built here
 # for slew and load alone.
-repair_design -case_ports
+repair_limits 0
+adopt_guided_cells
 detailed_placement
 
 # Setup repair by sizing and buffering, so that what the report still shows
 # is for the RTL to shorten
 repair_timing -setup
+adopt_guided_cells
 detailed_placement
 check_placement
 

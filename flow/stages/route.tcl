@@ -16,10 +16,11 @@ global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 
 # Repair on global-route parasitics, then the route again for what moved
 estimate_parasitics -global_routing
-repair_design
+repair_limits 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $sdc $hold_margin
+adopt_guided_cells
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
