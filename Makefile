@@ -99,7 +99,7 @@ $(1)$(2).final: $(3)/$(2)/6_final.odb
 $(1)$(2).views: $(3)/$(2)/views/$(2)_SS.lib
 $(1)$(2).picture: $(PICTURES)/$(1)$(2).png
 .PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).cts $(1)$(2).route $(1)$(2).final \
-  $(1)$(2).views $(1)$(2).check \
+  $(1)$(2).views $(1)$(2).check $(1)$(2).check_final \
   $(1)$(2).picture
 
 # Synthesis
@@ -197,6 +197,14 @@ $(1)$(2).check: $(3)/$(2)/3_place.odb
 	  || { grep FAIL $(3)/$(2)/logs/check_floorplan.log | head -20; exit 1; }
 	@tail -1 $(3)/$(2)/logs/check_floorplan.log
 
+# The same targets on the routed database
+$(1)$(2).check_final: $(3)/$(2)/6_final.odb
+	CHECK_DB=$(3)/$(2)/6_final.odb DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) \
+	$$(call pnr_run,$(3)/$(2)/logs/check_final.log,flow/check_floorplan.tcl) \
+	  || { grep FAIL $(3)/$(2)/logs/check_final.log | head -20; exit 1; }
+	@grep -E 'utilization|SLVT' $(3)/$(2)/logs/check_final.log
+	@tail -1 $(3)/$(2)/logs/check_final.log
+
 # Picture of the placed level, a top with its partitions' outlines
 $(PICTURES)/$(1)$(2).png: $(3)/$(2)/3_place.odb
 	@mkdir -p $(PICTURES)
@@ -231,7 +239,7 @@ CI = $(BUILD)/ci
 levels = kf_accum kf_pairing ankaa_kf
 
 .PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check tools.check
-ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck
+ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck ci.layout
 
 # The flow's tools must be on PATH before any stage starts
 tools.check:
@@ -241,7 +249,7 @@ tools.check:
 
 ci.function:
 	for level in $(levels); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI)/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out $(CI)/$$level.function || exit 1; \
 	done
 
 ci.mutants: ci.function
@@ -255,6 +263,16 @@ ci.early: ci.flow
 	done
 
 ci.check: ci.flow checked final.checked
+
+# The flow through detailed routing at every level of both revisions, then
+# the routed targets, the scan shift and the equivalence of the last
+# netlists with the RTL
+.PHONY: ci.layout
+ci.layout: ci.flow
+	$(MAKE) --no-print-directory layout final.layout
+	$(MAKE) --no-print-directory $(foreach level,$(levels),$(level).check_final final.$(level).check_final)
+	$(MAKE) --no-print-directory scan_shift final.scan_shift
+	$(MAKE) --no-print-directory equiv final.equiv
 
 # ---------------------------------------------------------------------------
 # Four-state check after reset
@@ -322,3 +340,28 @@ clock_report: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
 
 final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 	$(call clock_report_run,$(FINAL))
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# Every level of the base revision to GDS, the sign-off command on each, one
+# at a time and partitions first, then the project's own scripts. Every step
+# runs, and the target fails if any of them failed.
+
+.PHONY: signoff layout final.layout
+layout: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
+final.layout: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
+
+signoff: layout
+	@failed=; \
+	for level in $(levels); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in xcheck scan_shift equiv flat_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed at every level"
+
+# Scan shift and equivalence targets, which use the level rules above
+include scan.mk
+include tools/equiv.mk
