@@ -7,11 +7,12 @@ proc build_clock_tree {root buffers max_skew} {
   clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
 }
 
-# Repair on extracted parasitics after detailed routing: setup, hold to the
-# margin (ps), slew and load, each round routed and extracted again; then the
+# Repair on extracted parasitics after detailed routing: setup and hold to
+# their margins (ps), slew and load, each round routed and extracted again; then the
 # last router markers mended and the wiring checked by metal
-proc finish_routing {rules hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+proc finish_routing {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args {-case_ports}
   set left [finish_route]
   puts "router markers left: $left"
