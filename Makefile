@@ -98,8 +98,9 @@ $(1)$(2).route: $(3)/$(2)/6_route.odb
 $(1)$(2).final: $(3)/$(2)/6_final.odb
 $(1)$(2).views: $(3)/$(2)/views/$(2)_SS.lib
 $(1)$(2).picture: $(PICTURES)/$(1)$(2).png
+$(1)$(2).picture_routed: $(PICTURES)/$(1)$(2).routed.png
 .PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).cts $(1)$(2).route $(1)$(2).final \
-  $(1)$(2).views $(1)$(2).check $(1)$(2).check_final \
+  $(1)$(2).views $(1)$(2).check $(1)$(2).check_final $(1)$(2).picture_routed \
   $(1)$(2).picture
 
 # Synthesis
@@ -204,6 +205,23 @@ $(1)$(2).check_final: $(3)/$(2)/6_final.odb
 	  || { grep FAIL $(3)/$(2)/logs/check_final.log | head -20; exit 1; }
 	@grep -E 'utilization|SLVT' $(3)/$(2)/logs/check_final.log
 	@tail -1 $(3)/$(2)/logs/check_final.log
+	@grep -q '^router markers left: 0$$$$' $(3)/$(2)/logs/6_route.log \
+	  || { echo "$(2): router markers left after routing"; exit 1; }
+	@grep -q '^wiring faults: 0$$$$' $(3)/$(2)/logs/6_route.log \
+	  || { echo "$(2): wiring faults after routing"; exit 1; }
+	@awk '/^(setup|hold) WNS/ { found++; if ($$$$3 + 0 < 0) bad = bad " " $$$$0 } \
+	  END { if (found != 2) { print "$(2): no slack lines in the final report"; exit 1 } \
+	        if (bad != "") { print "$(2): negative slack:" bad; exit 2 } }' $(3)/$(2)/reports/6_final.rpt; \
+	  status=$$$$?; if [ $$$$status = 2 ] && grep -q '^$(2):slack ' signoff/pending; then status=0; fi; \
+	  test $$$$status = 0
+	@echo "$(2): routed with no markers, no wiring faults, slack met or listed"
+
+# Picture of the routed level
+$(PICTURES)/$(1)$(2).routed.png: $(3)/$(2)/6_final.odb
+	@mkdir -p $(PICTURES)
+	DESIGN_NAME=$(2) PICTURE_DEF=$(3)/$(2)/6_final.def PICTURE_PNG=$$@ \
+	PICTURE_LEFS="$(foreach block,$(blocks_$(2)),$(3)/$(block)/views/$(block).lef)" \
+	$$(call picture_run,$(3)/$(2)/logs/picture_routed.log,flow/picture.tcl)
 
 # Picture of the placed level, a top with its partitions' outlines
 $(PICTURES)/$(1)$(2).png: $(3)/$(2)/3_place.odb
@@ -225,8 +243,9 @@ checked: kf_accum.check kf_pairing.check ankaa_kf.check
 final.checked: final.kf_accum.check final.kf_pairing.check final.ankaa_kf.check
 
 # Layout pictures of every placed level in both revisions
-.PHONY: pictures
+.PHONY: pictures routed_pictures
 pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture final.$(level).picture)
+routed_pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture_routed)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -7,7 +7,7 @@ proc clock_stats {clock groups out} {
   set found {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     set name [get_full_name $pin]
-    set kind [expr {[get_property [$pin instance] is_macro] ? "SRAM" : "flops"}]
+    set kind [expr {[get_property [$pin instance] is_macro] ? "macro" : "flops"}]
     set group ""
     foreach prefix $groups {
       if {$prefix ne "" && [string match $prefix/* $name]} {

@@ -29,7 +29,7 @@ set partitions {u_accum0 kf_accum u_accum1 kf_accum u_accum2 kf_accum u_accum3 k
 foreach level {kf_accum kf_pairing ankaa_kf} {
   read_verilog $revision/$level/6_final.v
 }
-link_design ankaa_kf
+link_design -hier ankaa_kf
 
 set ::clock_tree_built 1
 read_sdc constraints/ankaa_kf.$mode.sdc

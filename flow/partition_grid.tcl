@@ -16,7 +16,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs
-# Their supply pins are M4 rails across the whole macro, which the M5 straps
-# above reach by vias.
+# Their supply pins are M4 rails across the whole macro. The core's M5 straps
+# cross an 8.4 um SRAM only once or twice a net, and the first sign-off run
+# found the SRAM pins 15.3 mV under the supply where the cells lost at most
+# 6.2 mV, so each SRAM gets M5 straps of its own every 1.08 um, joined to its
+# rails and to the core's M6 straps.
 define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -57,3 +57,20 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Inputs that the base revision does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "bc_inner_data[12]", "bc_inner_data[13]", "bc_inner_data[14]", "bc_inner_data[15]", "bc_inner_data[16]",
+  "bc_inner_data[17]", "bc_inner_data[18]", "bc_inner_data[19]", "bc_inner_data[20]", "bc_inner_data[21]",
+  "bc_inner_data[22]", "bc_inner_data[23]", "bc_inner_data[24]", "bc_inner_data[25]", "bc_outer_data[12]",
+  "bc_outer_data[13]", "bc_outer_data[14]", "bc_outer_data[15]", "bc_outer_data[16]", "bc_outer_data[17]",
+  "bc_outer_data[18]", "bc_outer_data[19]", "bc_outer_data[20]", "bc_outer_data[21]", "bc_outer_data[22]",
+  "bc_outer_data[23]", "bc_outer_data[24]", "bc_outer_data[25]", "cfg_wdata[12]", "cfg_wdata[13]",
+  "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]",
+  "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+  "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+]
+reason = "Bits 25:16 of a broadcast stub are z, which this block does not use, and bits 15:12 are the bend, which only the final revision's bend filter reads. The accumulator's configuration registers are at most 12 bits wide, so cfg_wdata[31:12] is not stored (Ankaa-KF interface, sections 'Stub format' and 'Configuration bus')."

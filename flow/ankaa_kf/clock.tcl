@@ -12,3 +12,6 @@ set clock_max_skew 20
 # Hold is repaired at the fast corner to this margin, for the few
 # picoseconds that flat timing reads worse than the level alone.
 set hold_margin 8
+# The top's own paths read the same flat as alone, so it repairs setup to
+# zero.
+set setup_margin 0

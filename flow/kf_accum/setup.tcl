@@ -22,7 +22,7 @@ set macro_halo_y 1.0
 set sram_gap 6.0
 # Rows of SRAMs 30.24 um apart, 14 times the 2.16 um grid of the pins
 set row_gap 2.24
-set grid flow/partition_grid.tcl
+set grid flow/kf_accum/grid.tcl
 
 # Pins
 set north_pins {bc_inner_valid bc_inner_data bc_outer_valid bc_outer_data bc_last bc_event}

@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 repair_limits 10
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $sdc $hold_margin
 adopt_guided_cells

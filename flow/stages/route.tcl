@@ -17,7 +17,7 @@ global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 # Repair on global-route parasitics, then the route again for what moved
 estimate_parasitics -global_routing
 repair_limits 10
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $sdc $hold_margin
 adopt_guided_cells
@@ -26,6 +26,6 @@ check_placement
 global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
-finish_routing $rules $hold_margin
+finish_routing $rules $setup_margin $hold_margin
 
 write_db $results/6_route.odb
