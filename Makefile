@@ -262,7 +262,7 @@ ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck ci.layout
 
 # The flow's tools must be on PATH before any stage starts
 tools.check:
-	@for tool in $(GATESYN) $(LAYPNR); do \
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 

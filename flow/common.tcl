@@ -70,13 +70,16 @@ set_dont_use *_ASAP7_75t_SL
 # so that a port or reset register can drive its long wire.
 unset_dont_use [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_R}]
 
-# Hold repair of the scan shift paths: the function constraints hold scan_en
-# at 0, so the paths into the scan inputs are repaired under the shift
-# constraints, and the function constraints are then read again.
-proc repair_shift_hold {sdc margin} {
+# Repair of the scan paths under the shift constraints: the function
+# constraints hold scan_en at 0, so its buffer tree is repaired here for slew
+# and load with scan_en free, and the paths into the scan inputs for hold.
+# The function constraints are then read again.
+proc repair_scan_paths {sdc margin} {
   set shift [string map {.func.sdc .shift.sdc} $sdc]
   read_sdc $shift
   set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
   repair_timing -hold -hold_margin $margin
   read_sdc $sdc
   set_propagated_clock [all_clocks]

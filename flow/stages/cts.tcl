@@ -21,7 +21,7 @@ repair_clock_nets
 repair_limits 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold $sdc $hold_margin
+repair_scan_paths $sdc $hold_margin
 adopt_guided_cells
 detailed_placement
 check_placement
