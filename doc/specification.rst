@@ -432,6 +432,57 @@ accumulator draw 24 mW, about 38 mA, on top of its standard cells.
 LVT is the primary flavour. SLVT may be used on critical paths up to 25% of a
 level's instances.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c089344, both revisions (the final one is that
+RTL with ``eco/bend_filter.patch``). The floorplan below was sized from the
+final revision's synthesis at the starting utilizations (62% for an
+accumulator, 60% for the pairing) and stays as it is for both revisions.
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, and each one names it.
+
+=======================  =====================================================
+item                     frozen value
+=======================  =====================================================
+die                      394.146 x 218.970 um, 86,306.2 um2 (1.8 to 1)
+core                     1.08 um inside the die on every side
+``u_accum0`` to ``3``    60.696 x 180.360 um each, lower left corners at x =
+                         42.768, 109.728, 176.688 and 243.648 um, y = 17.280
+                         um, unrotated (R0)
+``u_pairing``            74.412 x 180.360 um at (310.608, 17.280) um, R0
+channels, corridors      6.264 um between partitions, a 41.31 um west strip,
+                         an 8.05 um east strip, a 16.2 um south and a 20.25 um
+                         north corridor
+top pins                 ``daq_in`` and ``daq_out`` level with the north
+                         corridor on the west and east edges (M2, M4 and M6 in
+                         turn, 0.07 um apart); the stub streams below
+                         ``daq_in`` and the candidates below ``daq_out`` (M4,
+                         0.384 um); clock, resets, APB and scan inputs in the
+                         middle 80 um of the south edge and ``scan_out`` under
+                         the pairing (M5, 0.384 um)
+partition pins           accumulator: ``bc_*`` on the north edge, peak,
+                         configuration, status and scan pins on the south edge
+                         (M5, 0.288 um); pairing: peak, parameter and scan
+                         pins on the south edge (M5 and M3 in turn, 0.096 um),
+                         candidates on the east edge (M4, 0.384 um)
+SRAMs                    per accumulator, four rows of two column slices, rows
+                         30.24 um apart from y = 30.24 um; in each slice the
+                         inner bank mirrored (MY) and the outer bank unrotated,
+                         their pin edges 6 um apart (``flow/kf_accum``)
+power grid, partitions   M1 and M2 rails, M5 straps 0.12 um and M6 straps
+                         0.288 um on a 5.4 um pitch, supply pins on M6
+power grid, top          the partitions' grid plus M7 (0.544 um, 10.8 um
+                         pitch), M8 and M9 (1.6 um, 21.6 um pitch), with M7
+                         straps over the partitions joining their M6 pins
+=======================  =====================================================
+
+The scripts that place all of this find the objects by query and are the
+reference: ``flow/ankaa_kf/floorplan.tcl``, ``flow/kf_accum/floorplan.tcl``,
+``flow/kf_pairing/floorplan.tcl``, ``flow/partition_grid.tcl`` and
+``flow/ankaa_kf/grid.tcl``. The floorplan check (``make checked``) holds a
+placed or routed database to them.
+
 Sizes and the sizing parameter
 ------------------------------
 

@@ -6,8 +6,7 @@ The project's own scripts ran on each routed base revision of this pass
 three routed netlists of the base revision, links the top over them and
 reads each level's SPEF, the partitions' with ``-path`` at every instance, one
 mode and corner a session. The figures below are from the last layout of the
-pass, the one that sign-off run R10 judged (commit 6c836f5 with the scan
-path repair of R10).
+pass, built by commit 1802b15, which sign-off run R10 judged.
 
 Flat timing
 -----------

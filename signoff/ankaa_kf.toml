@@ -36,3 +36,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_clk", "scan_lockup_pclk"]
+reason = "The scan stitch puts a lockup latch where chain 15 passes from the clk flops to the pclk flops and another where it passes back, so that shift holds across the two clocks. Their outputs feed only scan inputs, so they carry no function."
