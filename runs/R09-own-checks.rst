@@ -6,7 +6,8 @@ The project's own scripts ran on each routed base revision of this pass
 three routed netlists of the base revision, links the top over them and
 reads each level's SPEF, the partitions' with ``-path`` at every instance, one
 mode and corner a session. The figures below are from the last layout of the
-pass, built by commit 1802b15, which sign-off run R10 judged.
+pass, built by commit 071b71f (the top's denser grid of R10), which
+sign-off run R10 judged.
 
 Flat timing
 -----------
@@ -14,15 +15,17 @@ Flat timing
 ==========  ======  ===============  ==============
 mode        corner  setup WNS (ps)   hold WNS (ps)
 ==========  ======  ===============  ==============
-func        SS      +6.3             +26.2
-func        FF      +159.3           +8.1
-shift       SS      +96.8            +26.2
-shift       FF      +376.7           +8.1
+func        SS      +1.5             +26.2
+func        FF      +160.5           +8.1
+shift       SS      +84.7            +26.2
+shift       FF      +381.7           +8.1
 ==========  ======  ===============  ==============
 
-The worst setup path is now the readout bus from ``daq_in`` into its first
-stage (``u_daq.west_stage``), whose 347 ps input budget counts from a mean
-clock arrival that flat timing takes over the partitions' registers too.
+The worst setup path is now in the top's peak slices
+(``gen_slice[1].u_inner_local.skid_data``). On the layout before the top's
+grid change it was the readout bus into its first stage at +6.3 ps, whose
+347 ps input budget counts from a mean clock arrival that flat timing takes
+over the partitions' registers too.
 
 Two earlier layouts of the pass failed here, both in ``func`` at SS:
 
@@ -60,12 +63,13 @@ level                           SS insertion, skew   FF insertion, skew
 ==============================  ===================  ===================
 kf_accum alone                  246 to 263, 17.1     149 to 162, 13.1
 kf_pairing alone                248 to 268, 20.5     150 to 166, 16.4
-ankaa_kf, own registers         377 to 412, 34.4     232 to 252, 20.2
-across the hierarchy (flat)     375 to 412, 36.3     227 to 253, 25.3
+ankaa_kf, own registers         407 to 443, 35.7     242 to 275, 33.7
+across the hierarchy (flat)     396 to 443, 46.4     242 to 275, 33.7
 ==============================  ===================  ===================
 
-The top's tree reaches the partitions' clock pins at 141 to 148 ps (SS), so
-that their registers stand at 375 to 400 ps, among the top's own.
+The top's tree reaches the partitions' clock pins at 159 to 168 ps (SS), so
+that their registers stand at 396 to 421 ps, at the early end of the top's
+own.
 
 Scan shift and equivalence
 --------------------------
