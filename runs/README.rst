@@ -28,7 +28,17 @@ R06   kf_accum final              placement     +18.2       0           +15.7   
 R06   kf_pairing                  global route  +24.3       0           +17.0      1          --     7,570      `R06 <R06-placed.rst>`_
 R06   ankaa_kf base               global route  -72.2       -1,098      +31.0      7,615      --     7,181      `R06 <R06-placed.rst>`_
 R06   ankaa_kf final              placement     +21.3       0           +13.0      not run    --     7,149      `R06 <R06-placed.rst>`_
+R07   kf_accum base               routed        +13.3       0           +9.8       --         0      --         `R07 <R07-partitions-routed.rst>`_
+R07   kf_pairing                  routed        +8.3        0           +9.3       --         0      --         `R07 <R07-partitions-routed.rst>`_
+R08   ankaa_kf base               global route  -72.4       --          --         14,592     --     --         `R08 <R08-top-routed.rst>`_
+R08   ankaa_kf base               routed        +13.9       0           +11.3      1,043      0      --         `R08 <R08-top-routed.rst>`_
+R10   kf_accum base               sign-off      +35.5       0           +11.6      --         0      4,094      `R10 <R10-signoff.rst>`_
+R10   kf_pairing                  sign-off      +46.9       0           +8.1       --         0      8,436      `R10 <R10-signoff.rst>`_
+R10   ankaa_kf base               sign-off      -4.0        -4.0        +12.2      --         --     7,736      `R10 <R10-signoff.rst>`_
+R10   all levels, final revision  routed        see R10     --          --         --         0      --         `R10 <R10-signoff.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
-DRC is the router's count and stays empty until detailed routing. The R03
+DRC is the router's count and stays empty until detailed routing. From R07
+on, routed rows give slack on the repair's own extraction at SS and FF
+together (hold included), and R10 the sign-off command's figures. The R03
 top rows ran on the RTL of commit 32d5b24, before the top's timing changes.

@@ -1,0 +1,29 @@
+name,figure,value
+kf_accum,bench_event_cycles,648
+kf_accum,bench_latency_cycles,87
+kf_accum,cell_area_um2,4094.44
+kf_accum,core_area_um2,10431.1
+kf_accum,die_area_um2,10947.1
+kf_accum,excepted_endpoints,0
+kf_accum,exceptions,2
+kf_accum,hold_slack_ns,0.011608
+kf_accum,period_ns,0.693
+kf_accum,power_mw,163.386
+kf_accum,setup_slack_ns,0.035501
+kf_accum,synth_cells,20153
+kf_accum,timed_endpoints,21312
+kf_accum,wire_length_um,221476
+kf_pairing,bench_event_cycles,648
+kf_pairing,bench_latency_cycles,87
+kf_pairing,cell_area_um2,8436.41
+kf_pairing,core_area_um2,12875.3
+kf_pairing,die_area_um2,13420.9
+kf_pairing,excepted_endpoints,0
+kf_pairing,exceptions,2
+kf_pairing,hold_slack_ns,0.008133
+kf_pairing,period_ns,0.693
+kf_pairing,power_mw,4.8136
+kf_pairing,setup_slack_ns,0.046873
+kf_pairing,synth_cells,36842
+kf_pairing,timed_endpoints,45658
+kf_pairing,wire_length_um,257826
