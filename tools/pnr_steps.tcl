@@ -31,3 +31,19 @@ proc write_layout_gds {file technology cells allow_empty} {
 proc repair_limits {margin} {
   repair_design -case_ports -slew_margin $margin
 }
+
+# ECO round on a routed database: setup and hold repaired to their margins
+# (ps) on parasitics extracted exactly, every net priced rather than a
+# selection, with area_per_period percent of cell area given for 1 % of the
+# period where the core has room; each round gaining any slack is kept. The
+# last router markers are then mended and the wiring checked by metal.
+proc eco_routed_timing {rules setup_margin hold_margin area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+  repair_routed_timing -extract_args [list -ext_model_file $rules -exact] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args {-case_ports} -all_gains
+  set left [finish_route]
+  puts "router markers left: $left"
+  set faults [check_wiring]
+  puts "wiring faults: $faults"
+}
