@@ -95,11 +95,12 @@ $(1)$(2).place: $(3)/$(2)/3_place.odb
 $(1)$(2).groute: $(3)/$(2)/4_groute.odb
 $(1)$(2).cts: $(3)/$(2)/5_cts.odb
 $(1)$(2).route: $(3)/$(2)/6_route.odb
+$(1)$(2).eco: $(3)/$(2)/6_eco.odb
 $(1)$(2).final: $(3)/$(2)/6_final.odb
 $(1)$(2).views: $(3)/$(2)/views/$(2)_SS.lib
 $(1)$(2).picture: $(PICTURES)/$(1)$(2).png
 $(1)$(2).picture_routed: $(PICTURES)/$(1)$(2).routed.png
-.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).cts $(1)$(2).route $(1)$(2).final \
+.PHONY: $(1)$(2).synth $(1)$(2).floorplan $(1)$(2).place $(1)$(2).groute $(1)$(2).cts $(1)$(2).route $(1)$(2).eco $(1)$(2).final \
   $(1)$(2).views $(1)$(2).check $(1)$(2).check_final $(1)$(2).picture_routed \
   $(1)$(2).picture
 
@@ -170,12 +171,23 @@ $(3)/$(2)/6_route.odb: $(3)/$(2)/6_route.stamp | $(3)/$(2)/5_cts.odb
 	CORNERS="SS FF" DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
 	$$(call pnr_run,$(3)/$(2)/logs/6_route.log,flow/stages/route.tcl,$(ROUTE_THREADS))
 
+# ECO on the routed database: the level's edits in flow/LEVEL/eco.tcl, if
+# it has any
+$(3)/$(2)/6_eco.stamp: FORCE $(3)/$(2)/6_route.stamp
+	$$(call stamp,$$@,$(3)/$(2)/6_route.stamp flow/stages/eco.tcl flow/common.tcl \
+	  flow/$(2)/setup.tcl flow/$(2)/clock.tcl $(wildcard flow/$(2)/eco.tcl) \
+	  constraints/$(2).func.sdc $(pnr_inputs),$(ROUTE_THREADS))
+
+$(3)/$(2)/6_eco.odb: $(3)/$(2)/6_eco.stamp | $(3)/$(2)/6_route.odb
+	CORNERS="SS FF" DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
+	$$(call pnr_run,$(3)/$(2)/logs/6_eco.log,flow/stages/eco.tcl,$(ROUTE_THREADS))
+
 # Final database, netlist, parasitics and GDS, with the partitions' GDS
-$(3)/$(2)/6_final.stamp: FORCE $(3)/$(2)/6_route.stamp $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp)
-	$$(call stamp,$$@,$(3)/$(2)/6_route.stamp flow/stages/final.tcl flow/common.tcl flow/report.tcl \
+$(3)/$(2)/6_final.stamp: FORCE $(3)/$(2)/6_eco.stamp $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp)
+	$$(call stamp,$$@,$(3)/$(2)/6_eco.stamp flow/stages/final.tcl flow/common.tcl flow/report.tcl \
 	  $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp) $(pnr_inputs),$(ROUTE_THREADS))
 
-$(3)/$(2)/6_final.odb: $(3)/$(2)/6_final.stamp | $(3)/$(2)/6_route.odb \
+$(3)/$(2)/6_final.odb: $(3)/$(2)/6_final.stamp | $(3)/$(2)/6_eco.odb \
   $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.odb)
 	DESIGN_NAME=$(2) RESULTS_DIR=$(3)/$(2) REPORTS_DIR=$(3)/$(2)/reports VIEWS_DIR=$(3) \
 	$$(call pnr_run,$(3)/$(2)/logs/6_final.log,flow/stages/final.tcl,$(ROUTE_THREADS))
@@ -209,6 +221,10 @@ $(1)$(2).check_final: $(3)/$(2)/6_final.odb
 	  || { echo "$(2): router markers left after routing"; exit 1; }
 	@grep -q '^wiring faults: 0$$$$' $(3)/$(2)/logs/6_route.log \
 	  || { echo "$(2): wiring faults after routing"; exit 1; }
+	@grep -q '^eco edits: none$$$$' $(3)/$(2)/logs/6_eco.log \
+	  || { grep -q '^router markers left: 0$$$$' $(3)/$(2)/logs/6_eco.log \
+	       && grep -q '^wiring faults: 0$$$$' $(3)/$(2)/logs/6_eco.log; } \
+	  || { echo "$(2): the ECO left router markers or wiring faults, or its log has no count"; exit 1; }
 	@awk '/^(setup|hold) WNS/ { found++; if ($$$$3 + 0 < 0) bad = bad " " $$$$0 } \
 	  END { if (found != 2) { print "$(2): no slack lines in the final report"; exit 1 } \
 	        if (bad != "") { print "$(2): negative slack:" bad; exit 2 } }' $(3)/$(2)/reports/6_final.rpt; \

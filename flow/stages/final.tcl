@@ -1,7 +1,7 @@
 # Final database: fillers, the routed netlist, extracted parasitics, the
 # report at the slow corner and the GDS
 
-set input $::env(RESULTS_DIR)/6_route.odb
+set input $::env(RESULTS_DIR)/6_eco.odb
 source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $sdc

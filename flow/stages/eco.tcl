@@ -1,0 +1,25 @@
+# ECO on the routed database: the level's own scripted edits
+# (flow/LEVEL/eco.tcl), each with its reason, routed incrementally. A level
+# without edits passes its routed database on unchanged.
+
+set input $::env(RESULTS_DIR)/6_route.odb
+source flow/common.tcl
+source flow/$design/clock.tcl
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set rules $platform/rcx_patterns.rules
+# The routing layers and the share held back for the detailed router, as in
+# the routing stage, for the incremental routes of the edits
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+set edits flow/$design/eco.tcl
+if {[file exists $edits]} {
+  puts "eco edits: $edits"
+  source $edits
+} else {
+  puts "eco edits: none"
+}
+
+write_db $results/6_eco.odb
