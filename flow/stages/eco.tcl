@@ -14,8 +14,15 @@ set rules $platform/rcx_patterns.rules
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# A level's file that holds only comments has no edits.
 set edits flow/$design/eco.tcl
+set commands {}
 if {[file exists $edits]} {
+  set file [open $edits]
+  set commands [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#.*)?$}]
+  close $file
+}
+if {[llength $commands]} {
   puts "eco edits: $edits"
   source $edits
 } else {
