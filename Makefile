@@ -222,8 +222,9 @@ $(1)$(2).check_final: $(3)/$(2)/6_final.odb
 	@grep -q '^wiring faults: 0$$$$' $(3)/$(2)/logs/6_route.log \
 	  || { echo "$(2): wiring faults after routing"; exit 1; }
 	@grep -q '^eco edits: none$$$$' $(3)/$(2)/logs/6_eco.log \
-	  || { grep -q '^router markers left: 0$$$$' $(3)/$(2)/logs/6_eco.log \
-	       && grep -q '^wiring faults: 0$$$$' $(3)/$(2)/logs/6_eco.log; } \
+	  || awk '/^router markers left: / { markers++; if ($$$$4 != 0) bad++ } \
+	          /^wiring faults: / { faults++; if ($$$$3 != 0) bad++ } \
+	          END { exit !(markers && faults && !bad) }' $(3)/$(2)/logs/6_eco.log \
 	  || { echo "$(2): the ECO left router markers or wiring faults, or its log has no count"; exit 1; }
 	@awk '/^(setup|hold) WNS/ { found++; if ($$$$3 + 0 < 0) bad = bad " " $$$$0 } \
 	  END { if (found != 2) { print "$(2): no slack lines in the final report"; exit 1 } \
