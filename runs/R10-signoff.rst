@@ -99,7 +99,9 @@ extracted parasitics stopped there (a third round was undone for too little
 gain), so the margin was too small for the sign-off command's extraction.
 The miss stands in signoff/pending; the next step is a scripted ECO on the
 routed top (``flow/ankaa_kf/eco.tcl``) that shortens the ``cfg_rdata`` wires
-from ``u_accum0`` to the register file, followed by a new run.
+from ``u_accum0`` to the register file, followed by a new run. Run R11 made
+an ECO of that kind (useful skew and setup repair, since the path's cells
+were already sized), and the top passed.
 
 Two earlier runs of the top on the layout of commit 1802b15 had found, besides
 this path's family, 4.4% of IR drop in the middle of the accumulators (31
@@ -113,6 +115,9 @@ and the scan input.
 .. image:: ../doc/images/ankaa_kf_routed.png
    :width: 600
    :alt: routed ankaa_kf
+
+The picture is now that of run R11's layout, which differs from this run's
+only by the ECO's few cells and wires.
 
 Final revision
 --------------

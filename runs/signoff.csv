@@ -1,4 +1,19 @@
 name,figure,value
+ankaa_kf,bench_event_cycles,648
+ankaa_kf,bench_latency_cycles,87
+ankaa_kf,cell_area_um2,7740.33
+ankaa_kf,core_area_um2,84986.5
+ankaa_kf,die_area_um2,86306.1
+ankaa_kf,excepted_endpoints,720
+ankaa_kf,exceptions,22
+ankaa_kf,hold_slack_ns,0.011329
+ankaa_kf,max_delays_ns,0.693
+ankaa_kf,period_ns,0.693
+ankaa_kf,power_mw,688.888
+ankaa_kf,setup_slack_ns,0.008347
+ankaa_kf,synth_cells,35995
+ankaa_kf,timed_endpoints,51116
+ankaa_kf,wire_length_um,549596
 kf_accum,bench_event_cycles,648
 kf_accum,bench_latency_cycles,87
 kf_accum,cell_area_um2,4094.44
