@@ -82,3 +82,9 @@ max = 648
 [[goal]]
 figure = "bench_max_latency_cycles" # later last marker to first candidate, without contention
 max = 90
+
+# Outline frozen at RTL freeze: 394.146 x 218.970 um, sized from the final
+# revision's synthesis at 62% (accumulator) and 60% (pairing) starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 86310
