@@ -2,7 +2,7 @@
 +++ b/rtl/kf_accum.sv
 @@ -77,6 +77,10 @@
    logic [7:0]         q_step;
-   logic signed [6:0]  base_factor;
+   logic signed [15:0] base_step;
  
 +  // Bend windows of the local columns, six layers each
 +  logic [COLUMNS-1:0][5:0][3:0] window_low;
@@ -15,8 +15,8 @@
      .bin_origin(bin_origin),
      .bin_shift(bin_shift),
      .q_step(q_step),
--    .base_factor(base_factor)
-+    .base_factor(base_factor),
+-    .base_step(base_step)
++    .base_step(base_step),
 +    .window_low(window_low),
 +    .window_high(window_high)
    );
@@ -44,7 +44,7 @@
      .rst(rst),
 @@ -122,16 +131,20 @@
      .q_step(q_step),
-     .base_factor(base_factor),
+     .base_step(base_step),
      .bin_origin(bin_origin),
 +    .window_low(window_low),
 +    .window_high(window_high),
@@ -67,7 +67,7 @@
      .rst(rst),
 @@ -141,12 +154,15 @@
      .q_step(q_step),
-     .base_factor(base_factor),
+     .base_step(base_step),
      .bin_origin(bin_origin),
 +    .window_low(window_low),
 +    .window_high(window_high),
@@ -120,7 +120,7 @@
 -  output logic [11:0]        bin_origin,
 -  output logic [2:0]         bin_shift,
 -  output logic [7:0]         q_step,
--  output logic signed [6:0]  base_factor
+-  output logic signed [15:0] base_step
 +  input  logic                         clk,
 +  input  logic                         rst,
 +  input  logic                         scan_en,
@@ -135,7 +135,7 @@
 +  output logic [11:0]                  bin_origin,
 +  output logic [2:0]                   bin_shift,
 +  output logic [7:0]                   q_step,
-+  output logic signed [6:0]            base_factor,
++  output logic signed [15:0]           base_step,
 +  output logic [COLUMNS-1:0][5:0][3:0] window_low,
 +  output logic [COLUMNS-1:0][5:0][3:0] window_high
  );
@@ -225,13 +225,12 @@
    localparam int ALL_COLUMNS = PARTS * COLUMNS;
 --- a/rtl/kf_vote_front.sv
 +++ b/rtl/kf_vote_front.sv
-@@ -1,34 +1,41 @@
- // Curvature product and base offset of one stub stream. The product
- // M = Q_STEP * r and the base term (phi - BIN_ORIGIN) * 512 - f * M each take
- // a stage, where f is the partition's base factor; the banks then add 2k * M
--// for their column.
-+// for their column. The bend windows are checked beside the product, one
-+// pass bit a column.
+@@ -2,34 +2,41 @@
+ // M = Q_STEP * r and f * M from the configured base step f * Q_STEP, where f
+ // is the partition's base factor. The second stage forms the base offset
+ // (phi - BIN_ORIGIN) * 512 - f * M, and the banks then add 2k * M for their
++// column. The bend windows are checked beside the product, one pass bit a
+ // column.
  module kf_vote_front #(
 -  parameter bit INNER = 1'b1
 +  parameter bit INNER = 1'b1,
@@ -243,7 +242,7 @@
 -  input  logic               stub_valid,
 -  input  logic [47:0]        stub_data,
 -  input  logic [7:0]         q_step,
--  input  logic signed [6:0]  base_factor,
+-  input  logic signed [15:0] base_step,
 -  input  logic [11:0]        bin_origin,
 -  output logic               active,
 -  output logic               vote_valid,
@@ -257,7 +256,7 @@
 +  input  logic                         stub_valid,
 +  input  logic [47:0]                  stub_data,
 +  input  logic [7:0]                   q_step,
-+  input  logic signed [6:0]            base_factor,
++  input  logic signed [15:0]           base_step,
 +  input  logic [11:0]                  bin_origin,
 +  input  logic [COLUMNS-1:0][5:0][3:0] window_low,
 +  input  logic [COLUMNS-1:0][5:0][3:0] window_high,
@@ -283,7 +282,7 @@
    assign layer = stub_data[11:9];
    assign id = stub_data[8:0];
  
-@@ -48,12 +55,33 @@
+@@ -49,6 +56,26 @@
      end
    end
  
@@ -310,24 +309,25 @@
    // Product stage
    logic               product_valid;
    logic [2:0]         product_field;
-   logic [8:0]         product_id;
+@@ -56,6 +83,7 @@
    logic signed [12:0] product_phi;
    logic [17:0]        product_step;
+   logic signed [25:0] product_base;
 +  logic [COLUMNS-1:0] product_pass;
    logic               product_gclk;
  
    kf_clock_gate u_product_gate (
-@@ -76,6 +104,7 @@
-     product_id <= id;
+@@ -79,6 +107,7 @@
      product_phi <= $signed({1'b0, phi}) - $signed({1'b0, bin_origin});
      product_step <= q_step * radius;
+     product_base <= 26'(base_step * $signed({1'b0, radius}));
 +    product_pass <= pass;
    end
  
    // Base stage
-@@ -106,14 +135,15 @@
+@@ -107,14 +136,15 @@
      vote_id <= product_id;
-     vote_offset <= phi_term - base_term;
+     vote_offset <= phi_term - product_base;
      vote_step <= product_step;
 +    vote_pass <= product_pass;
    end

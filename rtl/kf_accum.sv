@@ -75,7 +75,7 @@ module kf_accum #(
   logic [11:0]        bin_origin;
   logic [2:0]         bin_shift;
   logic [7:0]         q_step;
-  logic signed [6:0]  base_factor;
+  logic signed [15:0] base_step;
 
   kf_accum_config #(
     .COLUMNS(COLUMNS)
@@ -94,7 +94,7 @@ module kf_accum #(
     .bin_origin(bin_origin),
     .bin_shift(bin_shift),
     .q_step(q_step),
-    .base_factor(base_factor)
+    .base_step(base_step)
   );
 
   // Stream fronts
@@ -120,7 +120,7 @@ module kf_accum #(
     .stub_valid(inner_valid),
     .stub_data(inner_data),
     .q_step(q_step),
-    .base_factor(base_factor),
+    .base_step(base_step),
     .bin_origin(bin_origin),
     .active(inner_active),
     .vote_valid(inner_vote),
@@ -139,7 +139,7 @@ module kf_accum #(
     .stub_valid(outer_valid),
     .stub_data(outer_data),
     .q_step(q_step),
-    .base_factor(base_factor),
+    .base_step(base_step),
     .bin_origin(bin_origin),
     .active(outer_active),
     .vote_valid(outer_vote),

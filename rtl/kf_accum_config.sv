@@ -16,7 +16,7 @@ module kf_accum_config #(
   output logic [11:0]        bin_origin,
   output logic [2:0]         bin_shift,
   output logic [7:0]         q_step,
-  output logic signed [6:0]  base_factor
+  output logic signed [15:0] base_step
 );
 
   localparam logic [11:0] THRESH_ADDR = 12'h040;
@@ -116,14 +116,19 @@ module kf_accum_config #(
       cfg_rdata <= '0;
   end
 
-  // Base factor 2 * COLUMNS * part_id - (4 * COLUMNS - 1) of the partition.
-  // part_id is a tie-off, so the register only keeps the pins out of the
-  // multiplier's timing.
-  always_ff @(posedge clk) begin
+  // Base step f * Q_STEP, with the partition's base factor
+  // f = 2 * COLUMNS * part_id - (4 * COLUMNS - 1). It is loaded with Q_STEP,
+  // which the register file writes only while the block is idle, so the vote
+  // path multiplies by a stable register and carries no part_id arithmetic.
+  logic signed [6:0] base_factor;
+
+  assign base_factor = 7'(2 * COLUMNS * int'(part_id) - (4 * COLUMNS - 1));
+
+  always_ff @(posedge gclk) begin
     if (rst)
-      base_factor <= '0;
-    else
-      base_factor <= 7'(2 * COLUMNS * int'(part_id) - (4 * COLUMNS - 1));
+      base_step <= '0;
+    else if (write && hit_q_step)
+      base_step <= base_factor * $signed({1'b0, request_wdata_q[7:0]});
   end
 
   // Upper data bits have no register behind them

@@ -1,7 +1,8 @@
-// Curvature product and base offset of one stub stream. The product
-// M = Q_STEP * r and the base term (phi - BIN_ORIGIN) * 512 - f * M each take
-// a stage, where f is the partition's base factor; the banks then add 2k * M
-// for their column.
+// Curvature product and base offset of one stub stream. The first stage forms
+// M = Q_STEP * r and f * M from the configured base step f * Q_STEP, where f
+// is the partition's base factor. The second stage forms the base offset
+// (phi - BIN_ORIGIN) * 512 - f * M, and the banks then add 2k * M for their
+// column.
 module kf_vote_front #(
   parameter bit INNER = 1'b1
 ) (
@@ -11,7 +12,7 @@ module kf_vote_front #(
   input  logic               stub_valid,
   input  logic [47:0]        stub_data,
   input  logic [7:0]         q_step,
-  input  logic signed [6:0]  base_factor,
+  input  logic signed [15:0] base_step,
   input  logic [11:0]        bin_origin,
   output logic               active,
   output logic               vote_valid,
@@ -54,6 +55,7 @@ module kf_vote_front #(
   logic [8:0]         product_id;
   logic signed [12:0] product_phi;
   logic [17:0]        product_step;
+  logic signed [25:0] product_base;
   logic               product_gclk;
 
   kf_clock_gate u_product_gate (
@@ -76,15 +78,14 @@ module kf_vote_front #(
     product_id <= id;
     product_phi <= $signed({1'b0, phi}) - $signed({1'b0, bin_origin});
     product_step <= q_step * radius;
+    product_base <= 26'(base_step * $signed({1'b0, radius}));
   end
 
   // Base stage
   logic signed [25:0] phi_term;
-  logic signed [25:0] base_term;
   logic               base_gclk;
 
   assign phi_term = {{4{product_phi[12]}}, product_phi, 9'b0};
-  assign base_term = base_factor * $signed({1'b0, product_step});
 
   kf_clock_gate u_base_gate (
     .clk(clk),
@@ -104,7 +105,7 @@ module kf_vote_front #(
   always_ff @(posedge base_gclk) begin
     vote_field <= product_field;
     vote_id <= product_id;
-    vote_offset <= phi_term - base_term;
+    vote_offset <= phi_term - product_base;
     vote_step <= product_step;
   end
 
