@@ -379,24 +379,52 @@ final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 
 # ---------------------------------------------------------------------------
 # Sign-off
-# Every level of the base revision to GDS, the sign-off command on each, one
-# at a time and partitions first, then the project's own scripts. Every step
-# runs, and the target fails if any of them failed.
+# Every level of both revisions to GDS, the sign-off command on each, one at
+# a time and partitions first, then the project's own scripts. Every step
+# runs, and the target fails if any of them failed. The final revision's
+# configurations read their design files from the patched copy of the RTL.
 
-.PHONY: signoff layout final.layout
+.PHONY: signoff final.signoff layout final.layout final.designs
 layout: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
 final.layout: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 
-signoff: layout
+final_designs = $(FINAL)/designs/ankaa_kf.json $(FINAL)/designs/kf_accum.json $(FINAL)/designs/kf_pairing.json
+final.designs: $(final_designs)
+
+$(FINAL)/designs/ankaa_kf.json: design.json $(FINAL)/src/.patched
+	@mkdir -p $(dir $@)
+	sed 's|"rtl/|"$(FINAL)/src/rtl/|' $< > $@
+
+$(FINAL)/designs/%.json: designs/%.json $(FINAL)/src/.patched
+	@mkdir -p $(dir $@)
+	sed 's|"rtl/|"$(FINAL)/src/rtl/|' $< > $@
+
+# $(call signoff_run,configuration suffix,target prefix)
+define signoff_run
 	@failed=; \
 	for level in $(levels); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level$(1).toml --out $(BUILD)/signoff/$$level$(1) || failed="$$failed $$level$(1)"; \
 	done; \
-	for check in xcheck scan_shift equiv flat_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in xcheck scan_shift equiv flat_timing context_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
+	  $(MAKE) --no-print-directory $(2)$$check || failed="$$failed $(2)$$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off passed at every level"
+	echo "sign-off passed at every level of the $(if $(2),final,base) revision"
+endef
+
+signoff: layout final.layout final.designs
+	@failed=; \
+	$(MAKE) --no-print-directory base.signoff || failed="$$failed base"; \
+	$(MAKE) --no-print-directory final.signoff || failed="$$failed final"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed at every level of both revisions"
+
+.PHONY: base.signoff
+base.signoff: layout
+	$(call signoff_run,,)
+
+final.signoff: final.layout final.designs
+	$(call signoff_run,-final,final.)
 
 # Scan shift and equivalence targets, which use the level rules above
 include scan.mk
