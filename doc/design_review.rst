@@ -131,8 +131,10 @@ planned does not exist yet.
        clocked near the mean.
      - Port registers stand at their pins, and each is clocked within 30 ps
        of the mean clock arrival.
-     - Sign-off's clock and port-budget items at the top, and the project's
-       skew script (planned).
+     - Sign-off's clock and port-budget items at every level (runs R10 and
+       R11: port registers within 8.6, 11.6 and 20.2 ps of the mean), and
+       the project's clock report of insertion delay and skew per level
+       (``make clock_report``, runs R09 and R11).
    * - DR-12
      - medium
      - A 12 um north corridor carrying the readout bus and the stub broadcast
