@@ -225,9 +225,9 @@
    localparam int ALL_COLUMNS = PARTS * COLUMNS;
 --- a/rtl/kf_vote_front.sv
 +++ b/rtl/kf_vote_front.sv
-@@ -2,34 +2,41 @@
- // M = Q_STEP * r and f * M from the configured base step f * Q_STEP, where f
- // is the partition's base factor. The second stage forms the base offset
+@@ -3,34 +3,41 @@
+ // is the partition's base factor, as two products on the low and high five
+ // bits of r. The second stage adds them into the base offset
  // (phi - BIN_ORIGIN) * 512 - f * M, and the banks then add 2k * M for their
 +// column. The bend windows are checked beside the product, one pass bit a
  // column.
@@ -282,7 +282,7 @@
    assign layer = stub_data[11:9];
    assign id = stub_data[8:0];
  
-@@ -49,6 +56,26 @@
+@@ -50,6 +57,26 @@
      end
    end
  
@@ -309,25 +309,25 @@
    // Product stage
    logic               product_valid;
    logic [2:0]         product_field;
-@@ -56,6 +83,7 @@
-   logic signed [12:0] product_phi;
+@@ -58,6 +85,7 @@
    logic [17:0]        product_step;
-   logic signed [25:0] product_base;
+   logic signed [21:0] product_base_low;
+   logic signed [21:0] product_base_high;
 +  logic [COLUMNS-1:0] product_pass;
    logic               product_gclk;
  
    kf_clock_gate u_product_gate (
-@@ -79,6 +107,7 @@
-     product_phi <= $signed({1'b0, phi}) - $signed({1'b0, bin_origin});
+@@ -82,6 +110,7 @@
      product_step <= q_step * radius;
-     product_base <= 26'(base_step * $signed({1'b0, radius}));
+     product_base_low <= base_step * $signed({1'b0, radius[4:0]});
+     product_base_high <= base_step * $signed({1'b0, radius[9:5]});
 +    product_pass <= pass;
    end
  
    // Base stage
-@@ -107,14 +136,15 @@
+@@ -110,14 +139,15 @@
      vote_id <= product_id;
-     vote_offset <= phi_term - product_base;
+     vote_offset <= phi_term - product_base_low - (26'(product_base_high) <<< 5);
      vote_step <= product_step;
 +    vote_pass <= product_pass;
    end

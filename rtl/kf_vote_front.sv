@@ -1,6 +1,7 @@
 // Curvature product and base offset of one stub stream. The first stage forms
 // M = Q_STEP * r and f * M from the configured base step f * Q_STEP, where f
-// is the partition's base factor. The second stage forms the base offset
+// is the partition's base factor, as two products on the low and high five
+// bits of r. The second stage adds them into the base offset
 // (phi - BIN_ORIGIN) * 512 - f * M, and the banks then add 2k * M for their
 // column.
 module kf_vote_front #(
@@ -55,7 +56,8 @@ module kf_vote_front #(
   logic [8:0]         product_id;
   logic signed [12:0] product_phi;
   logic [17:0]        product_step;
-  logic signed [25:0] product_base;
+  logic signed [21:0] product_base_low;
+  logic signed [21:0] product_base_high;
   logic               product_gclk;
 
   kf_clock_gate u_product_gate (
@@ -78,7 +80,8 @@ module kf_vote_front #(
     product_id <= id;
     product_phi <= $signed({1'b0, phi}) - $signed({1'b0, bin_origin});
     product_step <= q_step * radius;
-    product_base <= 26'(base_step * $signed({1'b0, radius}));
+    product_base_low <= base_step * $signed({1'b0, radius[4:0]});
+    product_base_high <= base_step * $signed({1'b0, radius[9:5]});
   end
 
   // Base stage
@@ -105,7 +108,7 @@ module kf_vote_front #(
   always_ff @(posedge base_gclk) begin
     vote_field <= product_field;
     vote_id <= product_id;
-    vote_offset <= phi_term - product_base;
+    vote_offset <= phi_term - product_base_low - (26'(product_base_high) <<< 5);
     vote_step <= product_step;
   end
 
