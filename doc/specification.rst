@@ -473,8 +473,9 @@ SRAMs                    per accumulator, four rows of two column slices, rows
 power grid, partitions   M1 and M2 rails, M5 straps 0.12 um and M6 straps
                          0.288 um on a 5.4 um pitch, supply pins on M6
 power grid, top          the partitions' grid plus M7 (0.544 um, 10.8 um
-                         pitch), M8 and M9 (1.6 um, 21.6 um pitch), with M7
-                         straps over the partitions joining their M6 pins
+                         pitch), M8 (1.6 um, 10.8 um pitch) and M9 (1.6 um,
+                         21.6 um pitch), with M7 straps on a 2.7 um pitch
+                         over the partitions joining their M6 pins
 =======================  =====================================================
 
 The scripts that place all of this find the objects by query and are the
