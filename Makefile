@@ -264,6 +264,21 @@ final.checked: final.kf_accum.check final.kf_pairing.check final.ankaa_kf.check
 pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture final.$(level).picture)
 routed_pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture_routed)
 
+# Static IR-drop maps of the top, from the sign-off command's IR folder. The
+# IR check runs at the typical corner, whose supply is 0.70 V.
+IR_FOLDER = $(BUILD)/signoff/ankaa_kf/ir
+IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct = \([0-9.]*\).*/\1/p' signoff/ankaa_kf.limits.toml)
+
+.PHONY: ir_maps
+ir_maps:
+	@test -n "$(IR_LIMIT_PCT)" || { echo "no ir_drop_pct in signoff/ankaa_kf.limits.toml"; exit 1; }
+	@mkdir -p $(PICTURES)
+	for net in VDD VSS; do \
+	  python3 flow/ir_map.py $(IR_FOLDER)/$$net.voltage.csv $(BUILD)/ankaa_kf/6_final.def \
+	    $(PICTURES)/ankaa_kf.ir.$$net.png 0.70 $(IR_LIMIT_PCT) \
+	    $(BUILD)/kf_accum/views/kf_accum.lef $(BUILD)/kf_pairing/views/kf_pairing.lef || exit 1; \
+	done
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # The sign-off command judges the sources at every level, the mutants at the
