@@ -37,10 +37,12 @@ R10   kf_pairing                  sign-off      +46.9       0           +8.1    
 R10   ankaa_kf base               sign-off      -4.0        -4.0        +12.2      --         --     7,736      `R10 <R10-signoff.rst>`_
 R10   all levels, final revision  routed        see R10     --          --         --         0      --         `R10 <R10-signoff.rst>`_
 R11   ankaa_kf base, ECO'd        sign-off      +8.3        0           +11.3      --         0      7,740      `R11 <R11-top-eco.rst>`_
+R14   ankaa_kf base, R11 layout   static IR     --          --          --         --         --     --         `R14 <R14-ir-drop.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
 DRC is the router's count and stays empty until detailed routing. From R07
 on, routed rows give slack on the repair's own extraction at SS and FF
 together (hold included), and R10 and R11 the sign-off command's figures.
 The R03 top rows ran on the RTL of commit 32d5b24, before the top's timing
-changes.
+changes. R14 splits the top's static IR drop of R11 (1.39% VDD, 1.96% VSS, both
+at ``u_accum3``) by layer and cause.
