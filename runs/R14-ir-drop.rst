@@ -58,12 +58,12 @@ not set the figure.
 How the check joins a partition
 -------------------------------
 
-Each ``kf_accum`` has 66 VDD and 66 VSS pin shapes on M6, 58.5 by 0.288 um
-and alternating every 2.7 um. ``kf_pairing`` has 33 of each. The solver ties
-the instance to the midpoint of each shape, so the whole 233.4 mA of an
-accumulator enters the top's grid on the partition's north-south centre
-line (x = 273.996 um in ``u_accum3``), 2.1 to 4.7 mA a shape. The current
-file of R11 shows exactly this. On VSS, 132 M6 pieces leave that line in
+Each ``kf_accum`` has 66 VDD and 66 VSS pin shapes on M6, 58.5 by 0.288 um,
+with the shapes of each rail 2.7 um apart. ``kf_pairing`` has 33 of each.
+The solver ties the instance to the midpoint of each shape, so the whole
+233.4 mA of an accumulator enters the top's grid on the partition's
+north-south centre line (x = 273.996 um in ``u_accum3``), 2.1 to 4.7 mA a
+shape. The current file of R11 shows this. On VSS, 132 M6 pieces leave that line in
 ``u_accum3`` and carry 233.4 mA between them. Inside the partition the
 current enters the pins along their whole length through the partition's
 own grid, and the partition's own check (0.48% in R10) judges that part.
@@ -115,7 +115,7 @@ on VSS. It exceeds the VDD share by 4.5 mV in ``u_accum0`` and by 3.7 mV in
 ``u_accum3``.
 
 The partitions stand 66.96 um apart, which is 3.1 M9 pitches, so each
-partition further east sees the feed columns 1.44 um further from its centre
+partition further east sees the feed columns 2.16 um further from its centre
 line. The current then runs further along the M8 straps, and in parallel
 along the M6 pins themselves. Together the 66 pins conduct about four fifths
 as well as the 16 M8 straps over a partition, so both shares grow from west
