@@ -195,7 +195,7 @@ def main():
                         line[column * SCALE + dx] = shade
 
     def fill(x0, y0, x1, y1, shade):
-        for py in range(max(0, round((die_height - y1) * SCALE)), min(rows * SCALE, round((die_height - y0) * SCALE))):
+        for py in range(max(0, round((rows - y1) * SCALE)), min(rows * SCALE, round((rows - y0) * SCALE))):
             for px in range(max(0, round(x0 * SCALE)), min(width, round(x1 * SCALE))):
                 pixels[py][px] = shade
 
@@ -205,7 +205,7 @@ def main():
     for _, x0, y0, x1, y1 in pins:
         fill(x0, y0, x1, y1, (255, 255, 255))
     instance, x, y, drop = max(points, key=lambda point: point[3])
-    cx, cy = round(x * SCALE), round((die_height - y) * SCALE)
+    cx, cy = round(x * SCALE), round((rows - y) * SCALE)
     for step in range(-6, 7):
         for dx, dy in ((step, step), (step, -step)):
             if 0 <= cx + dx < width and 0 <= cy + dy < rows * SCALE:
