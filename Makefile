@@ -378,6 +378,33 @@ final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 	$(call clock_report_run,$(FINAL))
 
 # ---------------------------------------------------------------------------
+# Frozen floorplan
+# The final revision against the base: SRAM places and orientations in the
+# accumulator, partition places and orientations at the top, every
+# special-net shape of each level, and the partitions' supply pins. The
+# sign-off command's [frozen] table holds the outline and pins. It reads the
+# layouts as they stand and builds nothing, so a missing layout fails it.
+
+.PHONY: frozen_floorplan
+
+frozen_macros_kf_accum = fakeregfile_64x64
+frozen_macros_ankaa_kf = kf_accum,kf_pairing
+frozen_lef = $(if $(filter ankaa_kf,$(1)),,--lef $(BUILD)/$(1)/views/$(1).lef $(FINAL)/$(1)/views/$(1).lef)
+
+frozen_floorplan:
+	@failed=; \
+	for level in $(levels); do \
+	  case $$level in \
+	    kf_accum) options="--macros $(frozen_macros_kf_accum) $(call frozen_lef,kf_accum)" ;; \
+	    kf_pairing) options="$(call frozen_lef,kf_pairing)" ;; \
+	    ankaa_kf) options="--macros $(frozen_macros_ankaa_kf)" ;; \
+	  esac; \
+	  python3 flow/frozen_floorplan.py $$level $(BUILD)/$$level/6_final.def $(FINAL)/$$level/6_final.def \
+	    $$options || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "frozen floorplan differs or can't be read:$$failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # Every level of both revisions to GDS, the sign-off command on each, one at
 # a time and partitions first, then the project's own scripts. Every step
