@@ -367,7 +367,7 @@ define clock_report_run
 	  CORNER=$$corner DESIGN_NAME=$$level RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
 	  $(call pnr_run,$(1)/$$level/logs/clock_$$corner.log,flow/clock_report.tcl) \
 	    || { tail -3 $(1)/$$level/logs/clock_$$corner.log; exit 1; }; \
-	  tail -1 $(1)/$$level/reports/clock_$$corner.rpt; \
+	  grep -E 'clock |^all flops' $(1)/$$level/reports/clock_$$corner.rpt; \
 	done; done
 endef
 
