@@ -405,6 +405,67 @@ frozen_floorplan:
 	if [ -n "$$failed" ]; then echo "frozen floorplan differs or can't be read:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# Every level of a revision as the processor takes it, in build/handoff/base
+# or build/handoff/final: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist,
+# SPEF and the SDC of each mode. The top's LEF, Liberty and SDC and the
+# partitions' LEF and SDC are copied into handoff/REVISION for review, with
+# the checksums of the rest.
+
+include tools/handoff.mk
+
+.PHONY: handoff final.handoff
+HANDOFF = $(BUILD)/handoff
+corners = SS TT FF
+modes = func shift
+handoff_committed = ankaa_kf.lef $(foreach corner,$(corners),ankaa_kf_$(corner).lib) \
+  $(foreach level,$(levels),$(foreach mode,$(modes),$(level).$(mode).sdc)) kf_accum.lef kf_pairing.lef
+
+# $(call handoff_inputs,revision folder)
+handoff_inputs = $(foreach level,$(levels),$(1)/$(level)/6_final.odb $(1)/$(level)/views/$(level)_SS.lib)
+
+# $(call handoff_copy,file,view,comment start,comment end,source): a text
+# view whose first line names its source in place of the tool's stamp
+handoff_copy = { echo "$(3) Hand-off view written by make from $(5)$(if $(4), $(4))"; $(call unstamp,$(1)); } > $(2)
+
+# $(call handoff_run,revision folder,revision name)
+define handoff_run
+	rm -rf $(HANDOFF)/$(2) handoff/$(2)
+	mkdir -p $(HANDOFF)/$(2) handoff/$(2)
+	for level in $(levels); do for mode in $(modes); do \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(2)/$$level.$$mode.sdc.part CORNER=SS DESIGN_NAME=$$level \
+	  RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
+	  $(call pnr_run,$(1)/$$level/logs/handoff_$$mode.log,flow/handoff_sdc.tcl) \
+	    || { tail -3 $(1)/$$level/logs/handoff_$$mode.log; exit 1; }; \
+	done; done
+	set -e; for level in $(levels); do \
+	  from=$(1)/$$level; to=$(HANDOFF)/$(2)/$$level; \
+	  cp $$from/6_final.gds $$to.gds; \
+	  $(call handoff_copy,$$from/6_final.def,$$to.def,#,,$$from/6_final.def); \
+	  $(call handoff_copy,$$from/6_final.v,$$to.v,//,,$$from/6_final.v); \
+	  $(call handoff_copy,$$from/views/$$level.lef,$$to.lef,#,,$$from/views/$$level.lef); \
+	  cp $$from/6_final.spef $${to}_SS.spef; \
+	  for corner in $(corners); do \
+	    $(call handoff_copy,$$from/views/$${level}_$$corner.lib,$${to}_$$corner.lib,/*,*/,$$from/views/$${level}_$$corner.lib); \
+	    test $$corner = SS || ln -f $${to}_SS.spef $${to}_$$corner.spef; \
+	  done; \
+	  for mode in $(modes); do \
+	    $(call handoff_copy,$$to.$$mode.sdc.part,$$to.$$mode.sdc,#,,constraints/$$level.$$mode.sdc on $$from/6_final.odb); \
+	    rm $$to.$$mode.sdc.part; \
+	  done; \
+	done
+	cp $(addprefix $(HANDOFF)/$(2)/,$(handoff_committed)) handoff/$(2)/
+	python3 flow/handoff_checksums.py $(HANDOFF)/$(2) handoff/$(2) > handoff/$(2)/checksums.rst
+	@echo "hand-off views of the $(2) revision in $(HANDOFF)/$(2), text views and checksums in handoff/$(2)"
+endef
+
+handoff: $(call handoff_inputs,$(BUILD))
+	$(call handoff_run,$(BUILD),base)
+
+final.handoff: $(call handoff_inputs,$(FINAL))
+	$(call handoff_run,$(FINAL),final)
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # Every level of both revisions to GDS, the sign-off command on each, one at
 # a time and partitions first, then the project's own scripts. Every step
