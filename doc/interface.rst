@@ -435,19 +435,59 @@ partitions' ``cfg_rdata``, taken two cycles after ``cfg_valid``. The pairing
 parameters are held in the register file and reach ``kf_pairing`` as static
 ports.
 
-Bend windows (final revision)
------------------------------
+Bend filter (final revision)
+----------------------------
 
-A stub votes in a column only if its bend lies inside that column's window
-for the stub's layer. There is one window for each global column and layer:
+In the final revision a stub votes in a column only if its bend (stub bits
+15:12) lies inside that column's window for the stub's layer. Every global
+column has six windows, one a layer, so the block holds 192 of them. They
+are configuration registers like THRESH: the processor writes them over APB
+while ``STATUS.IDLE`` is 1, and a write at any other time is refused with
+``pslverr``.
 
-``0x400 + 0x200 * p + 0x20 * k + 4 * (L - 1)`` for partition ``p``, local
-column ``k`` and layer ``L`` (1 to 6). Bits [3:0] hold LOW and [11:8] HIGH;
-the stub votes when ``LOW <= bend <= HIGH``, so LOW above HIGH closes the
-window. The reset value is 0x0F00, which passes every bend. A window is
-mapped when ``paddr[11:9]`` is 2 to 5, ``paddr[8:5]`` is below ``COLUMNS``,
-``paddr[4:2]`` is below 6 and the address is word aligned. Other addresses in 0x400 to 0xBFC are unmapped. In the
-base revision the whole range is unmapped.
+Window ``(c, L)`` for global column ``c = 8 * p + k`` (partition ``p``,
+local column ``k``) and layer ``L`` is at::
+
+    0x400 + 0x200 * p + 0x20 * k + 4 * (L - 1)
+
+so the windows of partition 0 run from 0x400 (column 0, layer 1) to 0x4F4
+(column 7, layer 6), and those of partition 3 from 0xA00 to 0xAF4.
+
+======  ======  =====  ======  ===========================================
+bits    field   reset  access  meaning
+======  ======  =====  ======  ===========================================
+3:0     LOW     0x0    config  lowest bend that votes
+11:8    HIGH    0xF    config  highest bend that votes
+======  ======  =====  ======  ===========================================
+
+A stub votes when ``LOW <= bend <= HIGH``, so a window with LOW above HIGH
+votes for no stub. Every window resets to 0x0F00 on a core reset, which
+passes every bend, so until the windows are written the final revision
+gives the same candidates as the base revision. Unlisted bits read as zero
+and ignore writes. A read returns the window from the partition that owns
+it, the others answering zero.
+
+A stub outside a column's window is not dropped. It is buffered, broadcast
+and counted like any other stub and votes in every other column whose window
+for its layer holds its bend. Only its vote in that column is lost, so the
+filter shows at the ports only in the peaks and candidates that the
+remaining votes give. No counter or status bit records a filtered
+vote, and ``DROP_INNER`` and ``DROP_OUTER`` do not change. A stub whose layer
+does not belong to its stream votes nowhere, whatever the windows hold.
+
+A window is mapped when the address is word aligned, ``paddr[11:9]`` is 2
+to 5, ``paddr[8:5]`` is below ``COLUMNS`` and ``paddr[4:2]`` is below 6.
+Every other address from 0x400 to 0xBFC is unmapped and refused. In the base
+revision the whole range is unmapped.
+
+The bench run ``+test=bend`` shows the filter. On the final revision it
+checks that unmapped addresses in the range (0x500, 0x418, 0x41C, 0xBFC) are
+refused, reads windows back, writes random windows for 24 column and layer
+pairs, and sends four events whose candidates must equal the reference
+model's with those windows. It fails unless the windows change the
+candidates of at least one event against the same events with every window
+open. On the base revision the same run checks that window addresses are
+refused and change nothing.
 
 SRAM and wrappers
 -----------------
