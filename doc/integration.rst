@@ -1,51 +1,101 @@
 Ankaa-KF integration notes
 ==========================
 
-Ankaa-KF (top module ``ankaa_kf``) is delivered as a hard block of 394.1 by
-219.0 um in ASAP7. It takes stubs from the stub router on its west edge, sends
-candidates to the track fitter on its east edge, and carries the readout
-block's 272-bit bus to the DAQ serializer through its slot. The design is
-described in the Ankaa-KF specification, and every port, format and register
-in the Ankaa-KF interface. These notes give what the chip around the block has
-to provide and can expect.
+Ankaa-KF (top module ``ankaa_kf``) is a hard block of 394.146 by 218.970 um
+in ASAP7 for the Level-1 track-trigger processor. It takes stubs from the
+stub router on its west edge, sends candidates to the track fitter on its
+east edge, and carries the readout block's 272-bit bus to the DAQ serializer
+through its slot. Both revisions, base and final, share one outline, one pin
+placement and one power grid, so the processor floorplan does not change
+between them. The design is described in the Ankaa-KF specification, and
+every port, format and register in the Ankaa-KF interface. These notes give
+what the processor has to provide and what it can expect.
 
-Ports by edge
--------------
+Pins
+----
 
-=====  ==========================================================  ====  ====================
-edge   ports                                                       pins  neighbour
-=====  ==========================================================  ====  ====================
-west   ``stub_inner_*``, ``stub_outer_*``, ``stub_last``,          377   stub router,
-       ``stub_event``, ``daq_in``                                        readout block
-east   ``cand_valid``, ``cand_data``, ``cand_last``, ``daq_out``   370   track fitter,
-                                                                         DAQ serializer
-south  ``clk``, ``rst_n``, APB, ``scan_en``, ``scan_in``,          118   clock and reset tree,
-       ``scan_out``                                                      board controller,
-                                                                         tester
-=====  ==========================================================  ====  ====================
+Signal pins sit on the west, east and south edges, and the north edge has
+none. The table is written by ``flow/pin_table.py`` from the routed top of
+the base revision (run R11, commit c6a1ea0). The final revision's top gives
+the same table (run H01). Positions are pin centres from the lower left
+corner of the block, and the pitch is the mean spacing over the bus.
 
-The readout bus pins stand at the north end of the west and east edges. The
-full port list is in the Ankaa-KF interface, section "Top-level ports".
+================  ====  =====  ========  ====================  ===============  ============
+port              pins  edge   layers    position (um)         mean pitch (um)  bit order
+================  ====  =====  ========  ====================  ===============  ============
+daq_in            272   west   M2 M4 M6  y 194.445 to 218.745  0.090            interleaved
+stub_event        6     west   M4        y 157.020 to 158.940  0.384            bit 0 lowest
+stub_last         1     west   M4        y 156.636             --               --
+stub_outer_data   48    west   M4        y 138.204 to 156.252  0.384            bit 0 lowest
+stub_outer_valid  1     west   M4        y 137.820             --               --
+stub_inner_data   48    west   M4        y 119.388 to 137.436  0.384            bit 0 lowest
+stub_inner_valid  1     west   M4        y 119.004             --               --
+daq_out           272   east   M2 M4 M6  y 194.445 to 218.745  0.090            interleaved
+cand_last         1     east   M4        y 157.596             --               --
+cand_data         96    east   M4        y 120.732 to 157.212  0.384            bit 0 lowest
+cand_valid        1     east   M4        y 120.348             --               --
+scan_in           16    south  M5        x 177.660 to 183.420  0.384            bit 0 lowest
+scan_en           1     south  M5        x 183.804             --               --
+rst_n             1     south  M5        x 184.188             --               --
+clk               1     south  M5        x 184.572             --               --
+pclk              1     south  M5        x 184.956             --               --
+presetn           1     south  M5        x 185.340             --               --
+psel              1     south  M5        x 185.724             --               --
+penable           1     south  M5        x 186.108             --               --
+pwrite            1     south  M5        x 186.492             --               --
+paddr             12    south  M5        x 186.876 to 191.100  0.384            bit 0 lowest
+pwdata            32    south  M5        x 191.484 to 203.388  0.384            bit 0 lowest
+prdata            32    south  M5        x 203.772 to 215.676  0.384            bit 0 lowest
+pready            1     south  M5        x 216.060             --               --
+pslverr           1     south  M5        x 216.444             --               --
+scan_out          16    south  M5        x 344.940 to 350.700  0.384            bit 0 lowest
+================  ====  =====  ========  ====================  ===============  ============
+
+The readout bus pins take M2, M4 and M6 in turn, so their bits do not run in
+index order along the edge. ``daq_in[i]`` and ``daq_out[i]`` stand at the
+same height on opposite edges. The full port list is in the Ankaa-KF
+interface, section "Top-level ports".
 
 Clocks
 ------
 
-``clk`` is the core clock (693 ps) and ``pclk`` the APB clock (10 ns) from the
-board controller. In functional mode the two are asynchronous and need no
+``clk`` is the core clock (693 ps) and ``pclk`` the APB clock (10 ns) from
+the board controller. In functional mode the two are asynchronous and need no
 phase relation, because the only crossing between them is the APB handshake
 inside the block.
+
+The block has its own clock trees, so the processor's tree ends at the
+``clk`` and ``pclk`` pins. The insertion delay from each pin to the block's
+registers is below (midpoint of early and late arrival, extracted parasitics,
+run H01 on the routed base top of R11). The Liberty views carry the tree as
+the clock tree path arcs of each clock pin, with the delay as a function of
+the slew at the pin. The processor's tree must balance it against the
+neighbours' registers.
+
+=====  ======  ======================  =========  ========
+clock  corner  registers               mean (ps)  skew (ps)
+=====  ======  ======================  =========  ========
+clk    SS      406.8 to 460.0 ps       426.5      53.1
+clk    FF      241.6 to 281.0 ps       257.6      39.3
+pclk   SS      109.4 to 112.0 ps       110.6      2.6
+pclk   FF      63.1 to 64.6 ps         63.9       1.5
+=====  ======  ======================  =========  ========
+
+The ``clk`` rows are the top's own registers. Two read-data registers of the
+register file are clocked late on purpose (459.2 and 460.0 ps at SS, run
+R11), and without them the top spans 406.8 to 442.6 ps. The partitions'
+registers stand at 396 to 421 ps at SS (run R09). The port budgets in the
+specification, section "Targets", count from the mean arrival at the port
+registers, which the sign-off command holds within 30 ps of that mean.
+
+The final revision's top has a clock tree of its own. On its layout before
+commit a9337ac, ``clk`` reached the top's registers at 354.9 to 401.3 ps at
+SS and ``pclk`` at 119.7 to 122.4 ps (run H01). Its figures must be read
+again from its routed layout with ``make final.clock_report``.
 
 During scan shift both clocks run at 200 MHz. They must then be driven as one
 clock, in phase, because the top's own chain segments hold flops of both
 domains.
-
-The port budgets in the specification, section "Targets", are the share of the
-cycle that lies outside our pins. An input budget is the time from the
-neighbour's clock edge to our pin, and an output budget is the time from our
-pin to the neighbour's capturing edge, including its setup. They count from
-the mean clock arrival at our port registers. The Liberty views carry our
-clock latency to those registers, and the chip's clock tree has to balance it
-against the neighbours.
 
 Resets
 ------
@@ -53,57 +103,33 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the APB slave. They are independent,
 and either may be asserted alone at any time. Both are asynchronous inputs
 that the block synchronizes in its own domain, and both act synchronously
-inside. The clock of a domain must therefore run while its reset is asserted,
-and a reset must be held for at least two cycles of that clock to be seen.
+inside. The clock of a domain must therefore run while its reset is asserted.
+``rst_n`` must be held for at least five ``clk`` edges and ``presetn`` for at
+least three ``pclk`` edges. A shorter ``presetn`` pulse can reset the ``clk``
+end of the APB handshake alone, and a pending access may then be performed
+twice.
 
 A core reset loses the events in flight without a ``cand_last``, drops stubs
 uncounted while it lasts, and returns every register to its reset value,
-``CTRL.ENABLE`` and the configuration included. The block must be configured
-again afterwards. An APB reset alone leaves the core running with its
-configuration. The outcome of each reset in mid-traffic, and of an access in
-the first cycle after it ends, is in the Ankaa-KF interface, section
-"Resets".
+``CTRL.ENABLE``, the configuration and the bend windows included. The block
+must be configured again afterwards. An APB reset alone leaves the core
+running with its configuration. The outcome of each reset in mid-traffic, and
+of an access in the first cycle after it ends, is in the Ankaa-KF interface,
+section "Resets".
 
-Readout bus
------------
+APB and configuration
+---------------------
 
-``daq_out`` follows ``daq_in`` by exactly two ``clk`` cycles. The two stages
-have no reset, so the bus carries data whenever ``clk`` runs, also while
-``rst_n`` is asserted. The bus has no valid or ready of its own inside the
-block, and every word is passed. The readout path to the serializer is two
-cycles longer than it would be without our slot, and ``clk`` must run whenever
-the readout block sends. The bus carries no readout data during scan test.
-
-Event number and tag
---------------------
-
-The router drives ``stub_event``, the trigger's own event number modulo 64,
-in the cycle of ``stub_last``. The block keeps it as the event's tag and
-returns it in bits 95:90 of every candidate of the event and of the
-``cand_last`` beat. Because the tag comes from the router, it stays in step
-with the trigger after a core reset or a disabled period. When a ``stub_last``
-is dropped (see the interface, section "Event framing"), that event's stubs
-join the next event and carry its tag.
-
-Candidate stream
-----------------
-
-The candidate stream has no back-pressure, so the fitter must take a beat in
-every cycle. Events leave in order, the candidates of one event in any order,
-and each processed event ends with exactly one ``cand_last`` beat, also when
-it has no candidate.
-
-Configuration order
--------------------
-
-After a core reset ``CTRL.ENABLE`` is 0 and every configuration register is 0.
-That is not a working setting (a threshold of 0 makes every hit cell a peak),
-so the block is brought up in this order:
+Each access crosses into the ``clk`` domain by a four-phase handshake and
+takes about 6 ``pclk`` cycles. The APB budgets are 4 ns each way. After a
+core reset ``CTRL.ENABLE`` is 0 and every configuration register is 0. That
+is not a working setting (a threshold of 0 makes every hit cell a peak), so
+the block is brought up in this order:
 
 #. Wait until ``STATUS.IDLE`` reads 1.
 #. Write ``THRESH``, ``BIN_ORIGIN``, ``BIN_SHIFT``, ``Q_STEP``, ``RADIUS0`` to
-   ``RADIUS3``, ``TOLERANCE`` and ``MIN_DCURV``, and in the final revision the
-   bend windows.
+   ``RADIUS3``, ``TOLERANCE`` and ``MIN_DCURV``, and in the final revision
+   the bend windows that are to be narrower than their reset value.
 #. Set ``CTRL.ENABLE``.
 
 The block then discards both streams up to and including the next
@@ -113,53 +139,136 @@ change the configuration later, clear ``CTRL.ENABLE``, wait for
 and set ``CTRL.ENABLE`` again. A configuration write while ``STATUS.IDLE`` is
 0 ends with ``pslverr`` and changes nothing.
 
-Hand-off views
---------------
+The bend windows of the final revision reset to pass every bend, so the
+final revision behaves as the base one until they are written. Their
+register map is in the Ankaa-KF interface, section "Bend filter (final
+revision)".
 
-``make handoff`` writes the views of each level and revision to
-``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or ``final`` and
-LEVEL is ``ankaa_kf``, ``kf_accum`` or ``kf_pairing``.
+Readout bus
+-----------
 
-==========  ====================================  ==========================================
-view        file                                  contents
-==========  ====================================  ==========================================
-GDS         ``LEVEL.gds``                         layout, with the partitions merged at the
-                                                  top
-LEF         ``LEVEL.lef``                         abstract with pins and blockages
-Liberty     ``LEVEL.ss.lib``, ``LEVEL.ff.lib``    timing view at SS (0.63 V, 100 C) and FF
-netlist     ``LEVEL.v``                           scan-inserted gate-level netlist
-SPEF        ``LEVEL.spef``                        extracted parasitics
-SDC         ``LEVEL.func.sdc``,                   constraints of the functional and the
-            ``LEVEL.shift.sdc``                   scan-shift mode
-==========  ====================================  ==========================================
+The readout bus has nothing to do with the kink finder. It passes through
+two register stages in the north corridor. The first stands beside the
+``daq_in`` pins on the west edge and the second beside the ``daq_out`` pins
+on the east edge, with the wire across the block between them. ``daq_out``
+follows ``daq_in`` by exactly two ``clk`` cycles, so the readout path to the
+serializer is two cycles longer than it would be without our slot. Every
+word is passed, since the bus has no valid or ready inside the block.
 
-The hand-off also carries a comparison of the two revisions' floorplans,
-showing the same outline, pins and macro positions.
+Each side has a budget of 347 ps outside the block. On the input side it
+runs from the readout block's clock edge to our ``daq_in`` pins, and on the
+output side from our ``daq_out`` pins to the serializer's capturing edge,
+its setup included. That leaves 325 ps inside the block on each side after
+the 21 ps setup uncertainty. The input side is the top's tightest path at
+sign-off (``daq_in[264]`` into its first stage, +8.3 ps at SS, run R11).
 
-Scan
-----
+The two stages have no reset, so the bus carries data whenever ``clk`` runs,
+also while ``rst_n`` is held low. A reset that held the bus at zero would
+replace the readout block's data with zero words, and nothing downstream
+would flag the loss. ``clk`` must run whenever the readout block sends, and
+the bus carries no readout data during scan test.
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted
-with ``scan_en`` high at 200 MHz. Each chain runs through the top's own logic
-and then through the five partition instances. The kit's scan flops have only an inverted
-output, so a chain can invert the data it shifts, and test patterns must come
-from the delivered netlist. The 64 SRAMs are not written while ``scan_en`` is
-high, so shifting leaves their contents alone. The SRAMs themselves are not
-covered by scan.
+Event number and tag
+--------------------
+
+The router drives ``stub_event``, the trigger's own event number modulo 64,
+in the cycle of ``stub_last``. The block keeps it as the event's tag and
+returns it in bits 95:90 of every candidate of the event and of the
+``cand_last`` beat. Because the tag comes from the router, it stays in step
+with the trigger after a core reset or a disabled period. When a
+``stub_last`` is dropped (see the interface, section "Event framing"), that
+event's stubs join the next event and carry its tag.
+
+Candidate stream
+----------------
+
+The candidate stream has no back-pressure, so the fitter must take a beat in
+every cycle. Events leave in order, the candidates of one event in any order,
+and each processed event ends with exactly one ``cand_last`` beat, also when
+it has no candidate.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the top's M9 straps. M8 and M9 carry
-the top's power grid, which joins the partitions' supply pins on M6. The block
-uses every layer up to M9 over its whole outline, so chip signals route around
-it. The static IR drop budget of 3% per rail is measured from our M9 pins, and
-the drop of the chip grid above them comes on top of it. We count 1.5 mW per
-SRAM, 96 mW for all 64. The standard-cell power will follow from the
-activity of the sustained workload run.
+The supply pins ``VDD`` and ``VSS`` are the top's M9 straps, 18 for each net.
+They run north to south over the whole core height (y = 1.071 to 217.899 um),
+are 1.6 um wide and repeat every 21.6 um. The ``VDD`` straps are centred at
+x = 8.28 um and every 21.6 um up to 375.48 um, and the ``VSS`` straps 3.2 um
+to the west of them (5.08 to 372.28 um). Below them, M8 carries 20 straps
+for each net east to west, 1.6 um wide and 10.8 um apart, and M7 straps over
+the partitions join the partitions' own supply pins on M6. The processor's
+grid must land on the M9 straps. The block uses every layer up to M9 over
+its whole outline, so processor signals route around it.
 
-Not yet delivered
+The static IR drop limit of 3% per rail is shared as 1.0% in each partition
+and 2.0% at the top, measured from our M9 pins. The drop of the processor's
+grid above them comes on top of it. At the workload the block draws
+688.9 mW at TT, counting 1.5 mW for each of the 64 SRAMs over their models'
+own power, and the top's drop is 1.39% on ``VDD`` and 1.96% on ``VSS`` of
+its 2.0% share (run R11). The SRAM model is typical-only, so these figures
+are estimates.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each
+chain runs through the top's own flops and then through ``u_accum0`` to
+``u_accum3`` and ``u_pairing``. The chains hold 42,035 flops in all in the
+base revision (run R09) and 43,731 in the final one (run R10). Chain 15
+passes from ``clk`` flops into the APB slave's ``pclk`` flops and back
+through two lockup latches.
+
+Shift is entered by driving ``scan_en`` high and holding it for the whole
+shift, with ``clk`` and ``pclk`` driven as one 200 MHz clock. ``scan_en``
+selects the scan input at every flop, opens every clock gate and blocks the
+SRAM writes, so shifting leaves the SRAM contents alone. The kit's scan
+flops have only an inverted output, so a chain can invert the data it
+shifts, and test patterns must come from the delivered netlist of the same
+revision. The SRAMs themselves are not covered by scan.
+
+Hand-off views
+--------------
+
+``make handoff`` (base) and ``make final.handoff`` (final) write every level's
+GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
+mode to ``build/handoff/base`` or ``build/handoff/final``. The top's LEF,
+Liberty and SDC, and the partitions' LEF and SDC, are also copied into the
+repository's ``handoff`` folder, which lists the rest by checksum and
+describes how each view is made. The top's GDS holds the partitions, and its
+netlist refers to them by module name, so the partitions' views of the same
+revision go with it.
+
+``make frozen_floorplan`` compares the final revision's routed layouts with
+the base revision's at every level. It checks the SRAM places and
+orientations in the accumulator, the partitions' places and orientations at
+the top, every power-grid shape by layer and the partitions' supply pins,
+and the sign-off command's frozen check covers the outline and the pins. On
+the base layouts of R10 and R11 against the final revision's layouts before
+commit a9337ac, every item was equal (run H01): 16 SRAMs, 5 partitions,
+45,902, 40,017 and 88,972 grid shapes in ``kf_accum``, ``kf_pairing`` and
+``ankaa_kf``, and 132 and 66 supply pin shapes in the two partitions.
+
+Known limitations
 -----------------
 
-Layout is in progress. No level has been signed off, and views that make
-produces before then are for trial integration only.
+* The design is not signed off. The base revision has SIGNOFF PASS at every
+  level, and the final revision has no sign-off run yet.
+* The final revision's flat timing misses by -17.7 ps at SS inside
+  ``u_accum2`` on its layout before commit a9337ac. It is the one open row of
+  ``signoff/pending``.
+* Latency is counted from ``stub_last`` to the event's first candidate,
+  without contention, which means that the stub buffers are empty when
+  ``stub_last`` arrives. The bench measures 87 to 89 cycles against the
+  limit of 90 (run B01). A backlog in the buffers can add up to 64 cycles,
+  and that counts as contention.
+* Each bank word keeps the first two stub IDs of every layer, but peaks and
+  candidates carry only the first. The second is stored and never read.
+* The flow's extraction reads the top's long partition-output wires about
+  7 ps faster than the sign-off command's. The top keeps a 10 ps setup margin
+  for it (run R11).
+* The top's ``VSS`` drop leaves 0.04 points of its 2.0% share.
+* ASAP7's extraction rules have a single RC corner, so the SPEF files of the
+  three corners hold the same parasitics.
+* The SRAM model is typical-only and has no layout. Every figure that rests
+  on it (SRAM timing, power and IR drop) is an estimate, and the SRAMs are
+  not covered by scan.
