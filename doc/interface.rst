@@ -487,7 +487,9 @@ pairs, and sends four events whose candidates must equal the reference
 model's with those windows. It fails unless the windows change the
 candidates of at least one event against the same events with every window
 open. On the base revision the same run checks that window addresses are
-refused and change nothing.
+refused and change nothing. Both revisions passed it with seeds 1 to 3, and
+in the final one the windows changed the candidates of all four events
+(run H01).
 
 SRAM and wrappers
 -----------------

@@ -37,6 +37,7 @@ R10   kf_pairing                  sign-off      +46.9       0           +8.1    
 R10   ankaa_kf base               sign-off      -4.0        -4.0        +12.2      --         --     7,736      `R10 <R10-signoff.rst>`_
 R10   all levels, final revision  routed        see R10     --          --         --         0      --         `R10 <R10-signoff.rst>`_
 R11   ankaa_kf base, ECO'd        sign-off      +8.3        0           +11.3      --         0      7,740      `R11 <R11-top-eco.rst>`_
+H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
 DRC is the router's count and stays empty until detailed routing. From R07
