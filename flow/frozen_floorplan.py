@@ -6,6 +6,7 @@ import sys
 
 SEGMENT_STARTS = {"ROUTED", "FIXED", "COVER", "RECT", "POLYGON"}
 SEGMENT_ATTRIBUTES = {"SHAPE", "STYLE", "MASK"}
+NET_ATTRIBUTES = {"USE", "SOURCE", "WEIGHT", "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE", "FIXEDBUMP"}
 
 
 def statements(path, section):
@@ -58,6 +59,9 @@ def grid_shapes(path):
                 index += 1 if token == "NEW" else 2
                 continue
             if token == "+" and tokens[index + 1] not in SEGMENT_ATTRIBUTES:
+                # Shields and other wiring that this check does not read must not pass unseen
+                if tokens[index + 1] not in NET_ATTRIBUTES:
+                    raise ValueError(f"{path}: special net {net} has '+ {tokens[index + 1]}', which is not read")
                 if segment:
                     shapes[(net, segment[0], tuple(segment))] += 1
                 segment = None

@@ -27,8 +27,8 @@ level and found no difference::
   ankaa_kf: special-net shapes base 88972, final 88972
   FROZEN FLOORPLAN PASS ankaa_kf
 
-It was then run on bad inputs, and failed on each with the difference
-printed:
+It was then run on bad inputs, and failed on each with the difference or
+the cause printed:
 
 ==========================================================  ==========================================
 input                                                       outcome
@@ -40,6 +40,7 @@ final ``kf_accum`` LEF without one ``VSS`` rectangle        FAIL, the missing re
 final ``kf_pairing`` DEF with an empty SPECIALNETS          FAIL, no special-net shape found
 a final DEF that does not exist                             FAIL, the file named
 ``kf_pairing`` with a macro master that it does not hold    FAIL, no macro found
+final ``kf_pairing`` DEF with a shield wire on ``VSS``      FAIL, the unread ``+ SHIELD`` named
 ==========================================================  ==========================================
 
 Through make, a moved SRAM and a missing ``kf_pairing`` DEF failed the
