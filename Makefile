@@ -382,7 +382,7 @@ define clock_report_run
 	  CORNER=$$corner DESIGN_NAME=$$level RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
 	  $(call pnr_run,$(1)/$$level/logs/clock_$$corner.log,flow/clock_report.tcl) \
 	    || { tail -3 $(1)/$$level/logs/clock_$$corner.log; exit 1; }; \
-	  tail -1 $(1)/$$level/reports/clock_$$corner.rpt; \
+	  grep -E 'clock |^all flops' $(1)/$$level/reports/clock_$$corner.rpt; \
 	done; done
 endef
 
@@ -391,6 +391,94 @@ clock_report: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
 
 final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 	$(call clock_report_run,$(FINAL))
+
+# ---------------------------------------------------------------------------
+# Frozen floorplan
+# The final revision against the base: SRAM places and orientations in the
+# accumulator, partition places and orientations at the top, every
+# special-net shape of each level, and the partitions' supply pins. The
+# sign-off command's [frozen] table holds the outline and pins. It reads the
+# layouts as they stand and builds nothing, so a missing layout fails it.
+
+.PHONY: frozen_floorplan
+
+frozen_macros_kf_accum = fakeregfile_64x64
+frozen_macros_ankaa_kf = kf_accum,kf_pairing
+frozen_lef = $(if $(filter ankaa_kf,$(1)),,--lef $(BUILD)/$(1)/views/$(1).lef $(FINAL)/$(1)/views/$(1).lef)
+
+frozen_floorplan:
+	@failed=; \
+	for level in $(levels); do \
+	  case $$level in \
+	    kf_accum) options="--macros $(frozen_macros_kf_accum) $(call frozen_lef,kf_accum)" ;; \
+	    kf_pairing) options="$(call frozen_lef,kf_pairing)" ;; \
+	    ankaa_kf) options="--macros $(frozen_macros_ankaa_kf)" ;; \
+	  esac; \
+	  python3 flow/frozen_floorplan.py $$level $(BUILD)/$$level/6_final.def $(FINAL)/$$level/6_final.def \
+	    $$options || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "frozen floorplan differs or can't be read:$$failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# Every level of a revision as the processor takes it, in build/handoff/base
+# or build/handoff/final: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist,
+# SPEF and the SDC of each mode. The top's LEF, Liberty and SDC and the
+# partitions' LEF and SDC are copied into handoff/REVISION for review, with
+# the checksums of the rest.
+
+include tools/handoff.mk
+
+.PHONY: handoff final.handoff
+HANDOFF = $(BUILD)/handoff
+corners = SS TT FF
+modes = func shift
+handoff_committed = ankaa_kf.lef $(foreach corner,$(corners),ankaa_kf_$(corner).lib) \
+  $(foreach level,$(levels),$(foreach mode,$(modes),$(level).$(mode).sdc)) kf_accum.lef kf_pairing.lef
+
+# $(call handoff_inputs,revision folder)
+handoff_inputs = $(foreach level,$(levels),$(1)/$(level)/6_final.odb $(1)/$(level)/views/$(level)_SS.lib)
+
+# $(call handoff_copy,file,view,comment start,comment end,source): a text
+# view whose first line names its source in place of the tool's stamp
+handoff_copy = { echo "$(3) Hand-off view written by make from $(5)$(if $(4), $(4))"; $(call unstamp,$(1)); } > $(2)
+
+# $(call handoff_run,revision folder,revision name)
+define handoff_run
+	rm -rf $(HANDOFF)/$(2) handoff/$(2)
+	mkdir -p $(HANDOFF)/$(2) handoff/$(2)
+	for level in $(levels); do for mode in $(modes); do \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(2)/$$level.$$mode.sdc.part CORNER=SS DESIGN_NAME=$$level \
+	  RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
+	  $(call pnr_run,$(1)/$$level/logs/handoff_$$mode.log,flow/handoff_sdc.tcl) \
+	    || { tail -3 $(1)/$$level/logs/handoff_$$mode.log; exit 1; }; \
+	done; done
+	set -e; for level in $(levels); do \
+	  from=$(1)/$$level; to=$(HANDOFF)/$(2)/$$level; \
+	  cp $$from/6_final.gds $$to.gds; \
+	  $(call handoff_copy,$$from/6_final.def,$$to.def,#,,$$from/6_final.def); \
+	  $(call handoff_copy,$$from/6_final.v,$$to.v,//,,$$from/6_final.v); \
+	  $(call handoff_copy,$$from/views/$$level.lef,$$to.lef,#,,$$from/views/$$level.lef); \
+	  cp $$from/6_final.spef $${to}_SS.spef; \
+	  for corner in $(corners); do \
+	    $(call handoff_copy,$$from/views/$${level}_$$corner.lib,$${to}_$$corner.lib,/*,*/,$$from/views/$${level}_$$corner.lib); \
+	    test $$corner = SS || ln -f $${to}_SS.spef $${to}_$$corner.spef; \
+	  done; \
+	  for mode in $(modes); do \
+	    $(call handoff_copy,$$to.$$mode.sdc.part,$$to.$$mode.sdc,#,,constraints/$$level.$$mode.sdc on $$from/6_final.odb); \
+	    rm $$to.$$mode.sdc.part; \
+	  done; \
+	done
+	cp $(addprefix $(HANDOFF)/$(2)/,$(handoff_committed)) handoff/$(2)/
+	python3 flow/handoff_checksums.py $(HANDOFF)/$(2) handoff/$(2) > handoff/$(2)/checksums.rst
+	@echo "hand-off views of the $(2) revision in $(HANDOFF)/$(2), text views and checksums in handoff/$(2)"
+endef
+
+handoff: $(call handoff_inputs,$(BUILD))
+	$(call handoff_run,$(BUILD),base)
+
+final.handoff: $(call handoff_inputs,$(FINAL))
+	$(call handoff_run,$(FINAL),final)
 
 # ---------------------------------------------------------------------------
 # Sign-off
