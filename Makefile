@@ -357,6 +357,44 @@ flat_timing: $(BUILD)/ankaa_kf/6_final.odb
 final.flat_timing: $(FINAL)/ankaa_kf/6_final.odb
 	$(call flat_timing_run,$(FINAL))
 
+# Accumulator timing in each part_id context
+# The top ties part_id of each accumulator to its own value, which the timer
+# sees at gates whose inputs switch together. The routed partition is
+# therefore timed once for each value, setup at SS and hold at FF, one session
+# each.
+.PHONY: context_timing final.context_timing
+
+# A figure of more than five digits is no slack, so it fails as unparsed.
+context_line = ^context part_id [0-3] corner (SS|FF) (setup|hold) WNS -?[0-9]{1,5}\.[0-9] ps TNS -?[0-9]{1,7}\.[0-9] ps$$
+
+# $(call context_timing_run,revision folder)
+define context_timing_run
+	@mkdir -p $(1)/kf_accum/context
+	@failed=; for context in 0 1 2 3; do for corner in SS FF; do \
+	  report=$(1)/kf_accum/context/part_id$${context}_$$corner.rpt; \
+	  log=$(1)/kf_accum/context/part_id$${context}_$$corner.log; \
+	  rm -f $$report; \
+	  PART_ID=$$context CORNER=$$corner DESIGN_NAME=kf_accum RESULTS_DIR=$(1)/kf_accum \
+	  REPORTS_DIR=$(1)/kf_accum/context VIEWS_DIR=$(1) \
+	  $(call pnr_run,$$log,flow/context_timing.tcl) \
+	    || { tail -3 $$log; failed=1; continue; }; \
+	  line=$$(head -1 $$report 2>/dev/null); \
+	  if ! echo "$$line" | grep -Eq '$(context_line)'; then \
+	    echo "unparsed line in $$report: $$line"; failed=1; continue; \
+	  fi; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '{ exit ($$8 < 0 || $$11 < 0) }' || failed=1; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "CONTEXT TIMING FAIL: $(1)/kf_accum"; exit 1; fi; \
+	echo "CONTEXT TIMING PASS: $(1)/kf_accum"
+endef
+
+context_timing: $(BUILD)/kf_accum/6_final.odb | $(platform_copies)
+	$(call context_timing_run,$(BUILD))
+
+final.context_timing: $(FINAL)/kf_accum/6_final.odb | $(platform_copies)
+	$(call context_timing_run,$(FINAL))
+
 # Clock insertion delay and skew of each routed level at the slow and fast
 # corners; across the hierarchy they come with the flat timing
 .PHONY: clock_report final.clock_report
