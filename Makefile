@@ -416,6 +416,40 @@ final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 	$(call clock_report_run,$(FINAL))
 
 # ---------------------------------------------------------------------------
+# Extraction comparison
+# The flow's SPEF of each routed level against another extraction of the same
+# layout, on the same worst paths: setup at SS and hold at FF. The folder
+# EXTRACTION_DATA holds LEVEL/6_final.odb, the views of the partitions, the
+# flow's SPEF as LEVEL/$(EXTRACTION_FLOW) and the other extraction as
+# LEVEL/$(EXTRACTION_OTHER)_SS.spef and _FF.spef.
+EXTRACTION_DATA ?= $(BUILD)/extraction
+EXTRACTION_FLOW ?= 6_final.spef
+EXTRACTION_OTHER ?= signoff
+.PHONY: extraction_table
+
+# $(call extraction_session,level,corner,parasitics,table[,paths to time again])
+extraction_session = PARASITICS=$(3) PATHS_OUT=$(4) $(if $(5),PATHS_IN=$(5)) \
+  RESULTS_DIR=$(EXTRACTION_DATA)/$(1) CORNER=$(2) DESIGN_NAME=$(1) \
+  REPORTS_DIR=$(EXTRACTION_DATA)/$(1)/reports VIEWS_DIR=$(EXTRACTION_DATA) \
+  $(call pnr_run,$(4).log,flow/extraction_paths.tcl) || { tail -3 $(4).log; exit 1; }
+
+extraction_table: | $(platform_copies)
+	@tables=$(EXTRACTION_DATA)/tables_$(basename $(EXTRACTION_FLOW)).rst; rm -f $$tables; \
+	for level in $(levels); do for corner in SS FF; do \
+	  folder=$(EXTRACTION_DATA)/$$level/compare_$(basename $(EXTRACTION_FLOW)); mkdir -p $$folder; \
+	  flow=$(EXTRACTION_DATA)/$$level/$(EXTRACTION_FLOW); \
+	  other=$(EXTRACTION_DATA)/$$level/$(EXTRACTION_OTHER)_$$corner.spef; \
+	  $(call extraction_session,$$level,$$corner,$$flow,$$folder/flow_$$corner.worst); \
+	  $(call extraction_session,$$level,$$corner,$$other,$$folder/other_$$corner.worst); \
+	  python3 flow/extraction_table.py merge $$folder/$$corner.paths $$folder/flow_$$corner.worst $$folder/other_$$corner.worst || exit 1; \
+	  $(call extraction_session,$$level,$$corner,$$flow,$$folder/flow_$$corner.timed,$$folder/$$corner.paths); \
+	  $(call extraction_session,$$level,$$corner,$$other,$$folder/other_$$corner.timed,$$folder/$$corner.paths); \
+	  python3 flow/extraction_table.py table --title "$$level, $$corner" \
+	    $$folder/flow_$$corner.timed $$folder/other_$$corner.timed $$flow $$other >> $$tables || exit 1; \
+	  echo >> $$tables; \
+	done; done; echo "tables in $$tables"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # Every level of both revisions to GDS, the sign-off command on each, one at
 # a time and partitions first, then the project's own scripts. Every step
