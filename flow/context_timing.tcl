@@ -17,13 +17,18 @@ if {$context ni {0 1 2 3}} {
 
 source flow/common.tcl
 
+# The constraints are read with the parasitics in place, as sign-off reads
+# them, because the port budgets count from the mean clock arrival that the
+# SDC computes. The SPEF is then read again for the loads that the SDC sets.
+set ::clock_tree_built 1
+read_spef $parasitics
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 # The top ties part_id, and the timer's delay for inputs that switch
 # together depends on the tied values, so each context is timed apart.
-set ::clock_tree_built 1
-read_sdc $sdc
 set_case_analysis [expr {$context & 1}] [get_ports {part_id[0]}]
 set_case_analysis [expr {$context >> 1}] [get_ports {part_id[1]}]
-set_propagated_clock [all_clocks]
 read_spef $parasitics
 
 # Setup at the slow corner, hold at the fast one

@@ -13,7 +13,11 @@ foreach file [list $input $parasitics] {
 }
 
 source flow/common.tcl
+
+# Parasitics before the constraints, so that the port budgets count from the
+# mean clock arrival on this SPEF, then once more for the SDC's loads
 set ::clock_tree_built 1
+read_spef $parasitics
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $parasitics

@@ -124,6 +124,11 @@ def table(args):
     for a, b in zip(flow, other):
         if a["pins"] != b["pins"]:
             fail(f"path to {a['end']} differs between the two tables")
+        # A port's budget counts from a register's clock arrival, so its
+        # start arrival is launch clock.
+        for row in (a, b):
+            if "/" not in row["start"]:
+                row["launch_clock"] = row["start_arrival"]
         diff = b["slack"] - a["slack"]
         diffs.append(diff)
         nets = [n for n in a["nets"].split() if n in flow_nets and n in other_nets]
@@ -146,11 +151,12 @@ def table(args):
     print(rule)
     print("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
     print(rule)
-    for line in lines:
-        print("  ".join(c.ljust(w) for c, w in zip(line, widths)).rstrip())
+    shown = sorted(range(len(lines)), key=lambda i: flow[i]["slack"])[:args.rows]
+    for i in sorted(shown):
+        print("  ".join(c.ljust(w) for c, w in zip(lines[i], widths)).rstrip())
     print(rule)
     print()
-    print(f"summary: {len(diffs)} paths, mean {statistics.mean(diffs):+.1f} ps, "
+    print(f"summary: {len(diffs)} paths, difference mean {statistics.mean(diffs):+.1f} ps, "
           f"least {min(diffs):+.1f} ps, most {max(diffs):+.1f} ps, "
           f"worst slack flow {min(r['slack'] for r in flow):+.1f} ps, {args.label} {min(r['slack'] for r in other):+.1f} ps")
 
@@ -171,6 +177,7 @@ def main():
     table_command = commands.add_parser("table")
     table_command.add_argument("--title", required=True)
     table_command.add_argument("--label", default="sign-off")
+    table_command.add_argument("--rows", type=int, default=1000, help="paths shown, the worst on the flow's SPEF")
     table_command.add_argument("flow")
     table_command.add_argument("other")
     table_command.add_argument("flow_spef")
