@@ -37,10 +37,15 @@ R10   kf_pairing                  sign-off      +46.9       0           +8.1    
 R10   ankaa_kf base               sign-off      -4.0        -4.0        +12.2      --         --     7,736      `R10 <R10-signoff.rst>`_
 R10   all levels, final revision  routed        see R10     --          --         --         0      --         `R10 <R10-signoff.rst>`_
 R11   ankaa_kf base, ECO'd        sign-off      +8.3        0           +11.3      --         0      7,740      `R11 <R11-top-eco.rst>`_
+R13   kf_accum base, contexts     routed        +1.8        0           +8.5       --         --     --         `R13 <R13-extraction.rst>`_
+R13   kf_accum final, contexts    routed        +21.4       0           +9.6       --         --     --         `R13 <R13-extraction.rst>`_
+R13   kf_accum final of R11       routed        -17.7       -95.5       +9.9       --         --     --         `R13 <R13-extraction.rst>`_
+R13   all levels, extraction      routed        see R13     --          --         --         --     --         `R13 <R13-extraction.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
 DRC is the router's count and stays empty until detailed routing. From R07
 on, routed rows give slack on the repair's own extraction at SS and FF
 together (hold included), and R10 and R11 the sign-off command's figures.
 The R03 top rows ran on the RTL of commit 32d5b24, before the top's timing
-changes.
+changes. The R13 accumulator rows give the worst of the four ``part_id``
+contexts on the flow's own SPEF, the final one of R11 in context 2.
