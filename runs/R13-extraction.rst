@@ -222,7 +222,9 @@ the input budgets (``u_cand.cand_data[71]`` against sign-off's
 path reads +4.8 and +9.3 ps, so 1.0 ps from sign-off's figure on the same
 parasitics. This order gap of 12.8 ps on the top's input ports is larger than
 any gap of the extraction. The comparison above and ``context_timing`` use
-the order of sign-off.
+the order of sign-off. Flat timing of the R11 base revision (function, SS)
+read +9.3 ps setup and +26.2 ps hold in either order, since its worst paths
+lie inside ``u_accum2``.
 
 Adjusting the flow's rules
 --------------------------
@@ -231,13 +233,14 @@ The layout tool has no ``adjust_rc``, so we scaled the coupling and fringe
 capacitance of each layer in a copy of the platform's rules
 (``flow/scale_rules.py``, M2 0.82, M3 0.94, M4 0.95, M5 0.95, M6 1.04,
 M7 1.06, resistance unchanged). In a scratch session on the R10 and R11
-databases the stock rules gave back the flow's SPEF exactly (every net, same
-totals), and the scaled rules a SPEF within 1.8 to 2.8% of sign-off's total
-capacitance, against 7.5 to 10% before. The summary table above gives the
-slacks on the same paths. The partitions now agree within -0.4 to +2.2 ps in
+databases the stock rules gave back the flow's SPEF (the same ground
+capacitance, coupling capacitance and resistance at every level, with the
+couplings listed in another order). The scaled rules gave a SPEF within 1.8
+to 2.8% of sign-off's total capacitance, against 7.5 to 10% before. The
+summary table above gives the slacks on the same paths. The partitions now agree within -0.4 to +2.2 ps in
 setup. At the top the clock gap shrinks from 3.5 to 12.5 ps to 1.0 to 6.4 ps,
 and ``u_accum0/cfg_rdata[5]`` stays at -7.0 ps, since no scale moves
-capacitance along a net:
+capacitance along a net (columns as in the tables above):
 
 ::
 
