@@ -55,7 +55,7 @@ no context differs from another, so the accumulator alone no longer shows
 the final revision's flat miss.
 
 The two last rows are the layouts of the rebuild after commit a9337ac,
-copied at 00:20 from the databases written at 00:09 (base) and 00:08
+copied at 00:19 from the databases written at 00:09 (base) and 00:08
 (final). Their worst setup paths are ``g_column[0].u_inner_bank.peak`` to
 ``u_inner_store.dropped[0][7]`` (base, +1.8 ps) and the read-merge-write loop
 of the SRAM of ``g_column[6].u_inner_bank`` (final, +21.4 ps). The base accumulator keeps only 1.8 ps, where the flow's repair
