@@ -372,6 +372,44 @@ flat_timing: $(BUILD)/ankaa_kf/6_final.odb
 final.flat_timing: $(FINAL)/ankaa_kf/6_final.odb
 	$(call flat_timing_run,$(FINAL))
 
+# Accumulator timing in each part_id context
+# The top ties part_id of each accumulator to its own value, which the timer
+# sees at gates whose inputs switch together. The routed partition is
+# therefore timed once for each value, setup at SS and hold at FF, one session
+# each.
+.PHONY: context_timing final.context_timing
+
+# A figure of more than five digits is no slack, so it fails as unparsed.
+context_line = ^context part_id [0-3] corner (SS|FF) (setup|hold) WNS -?[0-9]{1,5}\.[0-9] ps TNS -?[0-9]{1,7}\.[0-9] ps$$
+
+# $(call context_timing_run,revision folder)
+define context_timing_run
+	@mkdir -p $(1)/kf_accum/context
+	@failed=; for context in 0 1 2 3; do for corner in SS FF; do \
+	  report=$(1)/kf_accum/context/part_id$${context}_$$corner.rpt; \
+	  log=$(1)/kf_accum/context/part_id$${context}_$$corner.log; \
+	  rm -f $$report; \
+	  PART_ID=$$context CORNER=$$corner DESIGN_NAME=kf_accum RESULTS_DIR=$(1)/kf_accum \
+	  REPORTS_DIR=$(1)/kf_accum/context VIEWS_DIR=$(1) \
+	  $(call pnr_run,$$log,flow/context_timing.tcl) \
+	    || { tail -3 $$log; failed=1; continue; }; \
+	  line=$$(head -1 $$report 2>/dev/null); \
+	  if ! echo "$$line" | grep -Eq '$(context_line)'; then \
+	    echo "unparsed line in $$report: $$line"; failed=1; continue; \
+	  fi; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '{ exit ($$8 < 0 || $$11 < 0) }' || failed=1; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "CONTEXT TIMING FAIL: $(1)/kf_accum"; exit 1; fi; \
+	echo "CONTEXT TIMING PASS: $(1)/kf_accum"
+endef
+
+context_timing: $(BUILD)/kf_accum/6_final.odb | $(platform_copies)
+	$(call context_timing_run,$(BUILD))
+
+final.context_timing: $(FINAL)/kf_accum/6_final.odb | $(platform_copies)
+	$(call context_timing_run,$(FINAL))
+
 # Clock insertion delay and skew of each routed level at the slow and fast
 # corners; across the hierarchy they come with the flat timing
 .PHONY: clock_report final.clock_report
@@ -479,6 +517,39 @@ handoff: $(call handoff_inputs,$(BUILD))
 
 final.handoff: $(call handoff_inputs,$(FINAL))
 	$(call handoff_run,$(FINAL),final)
+
+# Extraction comparison
+# The flow's SPEF of each routed level against another extraction of the same
+# layout, on the same worst paths: setup at SS and hold at FF. The folder
+# EXTRACTION_DATA holds LEVEL/6_final.odb, the views of the partitions, the
+# flow's SPEF as LEVEL/$(EXTRACTION_FLOW) and the other extraction as
+# LEVEL/$(EXTRACTION_OTHER)_SS.spef and _FF.spef.
+EXTRACTION_DATA ?= $(BUILD)/extraction
+EXTRACTION_FLOW ?= 6_final.spef
+EXTRACTION_OTHER ?= signoff
+.PHONY: extraction_table
+
+# $(call extraction_session,level,corner,parasitics,table[,paths to time again])
+extraction_session = PARASITICS=$(3) PATHS_OUT=$(4) $(if $(5),PATHS_IN=$(5)) \
+  RESULTS_DIR=$(EXTRACTION_DATA)/$(1) CORNER=$(2) DESIGN_NAME=$(1) \
+  REPORTS_DIR=$(EXTRACTION_DATA)/$(1)/reports VIEWS_DIR=$(EXTRACTION_DATA) \
+  $(call pnr_run,$(4).log,flow/extraction_paths.tcl) || { tail -3 $(4).log; exit 1; }
+
+extraction_table: | $(platform_copies)
+	@tables=$(EXTRACTION_DATA)/tables_$(basename $(EXTRACTION_FLOW)).rst; rm -f $$tables; \
+	for level in $(levels); do for corner in SS FF; do \
+	  folder=$(EXTRACTION_DATA)/$$level/compare_$(basename $(EXTRACTION_FLOW)); mkdir -p $$folder; \
+	  flow=$(EXTRACTION_DATA)/$$level/$(EXTRACTION_FLOW); \
+	  other=$(EXTRACTION_DATA)/$$level/$(EXTRACTION_OTHER)_$$corner.spef; \
+	  $(call extraction_session,$$level,$$corner,$$flow,$$folder/flow_$$corner.worst); \
+	  $(call extraction_session,$$level,$$corner,$$other,$$folder/other_$$corner.worst); \
+	  python3 flow/extraction_table.py merge $$folder/$$corner.paths $$folder/flow_$$corner.worst $$folder/other_$$corner.worst || exit 1; \
+	  $(call extraction_session,$$level,$$corner,$$flow,$$folder/flow_$$corner.timed,$$folder/$$corner.paths); \
+	  $(call extraction_session,$$level,$$corner,$$other,$$folder/other_$$corner.timed,$$folder/$$corner.paths); \
+	  python3 flow/extraction_table.py table --title "$$level, $$corner" \
+	    $$folder/flow_$$corner.timed $$folder/other_$$corner.timed $$flow $$other >> $$tables || exit 1; \
+	  echo >> $$tables; \
+	done; done; echo "tables in $$tables"
 
 # ---------------------------------------------------------------------------
 # Sign-off
