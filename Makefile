@@ -266,18 +266,26 @@ routed_pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture_r
 
 # Static IR-drop maps of the top, from the sign-off command's IR folder. The
 # IR check runs at the typical corner, whose supply is 0.70 V.
-IR_FOLDER = $(BUILD)/signoff/ankaa_kf/ir
 IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct = \([0-9.]*\).*/\1/p' signoff/ankaa_kf.limits.toml)
 
-.PHONY: ir_maps
-ir_maps:
+.PHONY: ir_maps final.ir_maps
+
+# $(call ir_maps_run,revision folder,sign-off folder,picture name)
+define ir_maps_run
 	@test -n "$(IR_LIMIT_PCT)" || { echo "no ir_drop_pct in signoff/ankaa_kf.limits.toml"; exit 1; }
 	@mkdir -p $(PICTURES)
 	for net in VDD VSS; do \
-	  python3 flow/ir_map.py $(IR_FOLDER)/$$net.voltage.csv $(BUILD)/ankaa_kf/6_final.def \
-	    $(PICTURES)/ankaa_kf.ir.$$net.png 0.70 $(IR_LIMIT_PCT) \
-	    $(BUILD)/kf_accum/views/kf_accum.lef $(BUILD)/kf_pairing/views/kf_pairing.lef || exit 1; \
+	  python3 flow/ir_map.py $(2)/ir/$$net.voltage.csv $(1)/ankaa_kf/6_final.def \
+	    $(PICTURES)/$(3).ir.$$net.png 0.70 $(IR_LIMIT_PCT) \
+	    $(1)/kf_accum/views/kf_accum.lef $(1)/kf_pairing/views/kf_pairing.lef || exit 1; \
 	done
+endef
+
+ir_maps:
+	$(call ir_maps_run,$(BUILD),$(BUILD)/signoff/ankaa_kf,ankaa_kf)
+
+final.ir_maps:
+	$(call ir_maps_run,$(FINAL),$(BUILD)/signoff/ankaa_kf-final,final.ankaa_kf)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
