@@ -581,7 +581,7 @@ $(FINAL)/designs/%.json: designs/%.json $(FINAL)/src/.patched
 	@mkdir -p $(dir $@)
 	sed 's|"rtl/|"$(FINAL)/src/rtl/|' $< > $@
 
-# $(call signoff_run,configuration suffix,target prefix)
+# $(call signoff_run,configuration suffix,target prefix,further checks)
 define signoff_run
 	@failed=; \
 	for level in $(levels); do \
@@ -589,6 +589,9 @@ define signoff_run
 	done; \
 	for check in xcheck scan_shift equiv flat_timing context_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
 	  $(MAKE) --no-print-directory $(2)$$check || failed="$$failed $(2)$$check"; \
+	done; \
+	for check in $(3); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed at every level of the $(if $(2),final,base) revision"
@@ -606,7 +609,7 @@ base.signoff: layout
 	$(call signoff_run,,)
 
 final.signoff: final.layout final.designs
-	$(call signoff_run,-final,final.)
+	$(call signoff_run,-final,final.,frozen_floorplan)
 
 # Scan shift and equivalence targets, which use the level rules above
 include scan.mk
