@@ -491,8 +491,8 @@ handoff_copy = { echo "$(3) Hand-off view written by make from $(5)$(if $(4), $(
 
 # $(call handoff_run,revision folder,revision name)
 define handoff_run
-	rm -rf $(HANDOFF)/$(2) handoff/$(2)
-	mkdir -p $(HANDOFF)/$(2) handoff/$(2)
+	rm -rf $(HANDOFF)/$(2)
+	mkdir -p $(HANDOFF)/$(2)
 	for level in $(levels); do for mode in $(modes); do \
 	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(2)/$$level.$$mode.sdc.part CORNER=SS DESIGN_NAME=$$level \
 	  RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
@@ -515,16 +515,32 @@ define handoff_run
 	    rm $$to.$$mode.sdc.part; \
 	  done; \
 	done
-	cp $(addprefix $(HANDOFF)/$(2)/,$(handoff_committed)) handoff/$(2)/
-	python3 flow/handoff_checksums.py $(HANDOFF)/$(2) handoff/$(2) > handoff/$(2)/checksums.rst
-	@echo "hand-off views of the $(2) revision in $(HANDOFF)/$(2), text views and checksums in handoff/$(2)"
+	python3 flow/handoff_checksums.py $(HANDOFF)/$(2) $(handoff_committed) > $(HANDOFF)/$(2)/checksums.rst
+	@echo "hand-off views of the $(2) revision in $(HANDOFF)/$(2)"
 endef
+
+# $(call handoff_publish,revision name): the text views and checksums into
+# the committed folder, which the sign-off command's rebuilt check then
+# compares with a later build
+define handoff_publish
+	rm -rf handoff/$(1)
+	mkdir -p handoff/$(1)
+	cp $(addprefix $(HANDOFF)/$(1)/,$(handoff_committed) checksums.rst) handoff/$(1)/
+endef
+
+.PHONY: handoff.publish final.handoff.publish
 
 handoff: $(call handoff_inputs,$(BUILD))
 	$(call handoff_run,$(BUILD),base)
 
 final.handoff: $(call handoff_inputs,$(FINAL))
 	$(call handoff_run,$(FINAL),final)
+
+handoff.publish: handoff
+	$(call handoff_publish,base)
+
+final.handoff.publish: final.handoff
+	$(call handoff_publish,final)
 
 # Extraction comparison
 # The flow's SPEF of each routed level against another extraction of the same
@@ -597,7 +613,7 @@ define signoff_run
 	echo "sign-off passed at every level of the $(if $(2),final,base) revision"
 endef
 
-signoff: layout final.layout final.designs
+signoff: layout final.layout final.designs handoff final.handoff
 	@failed=; \
 	$(MAKE) --no-print-directory base.signoff || failed="$$failed base"; \
 	$(MAKE) --no-print-directory final.signoff || failed="$$failed final"; \
@@ -605,10 +621,10 @@ signoff: layout final.layout final.designs
 	echo "sign-off passed at every level of both revisions"
 
 .PHONY: base.signoff
-base.signoff: layout
+base.signoff: layout handoff
 	$(call signoff_run,,)
 
-final.signoff: final.layout final.designs
+final.signoff: final.layout final.designs final.handoff
 	$(call signoff_run,-final,final.,frozen_floorplan)
 
 # Scan shift and equivalence targets, which use the level rules above

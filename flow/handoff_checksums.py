@@ -14,7 +14,7 @@ def sha256(path):
 
 
 def main(views, committed):
-    kept = set(os.listdir(committed))
+    kept = set(committed) | {"checksums.rst"}
     names = sorted(name for name in os.listdir(views)
                    if os.path.isfile(os.path.join(views, name)) and name not in kept)
     if not names:
@@ -23,7 +23,7 @@ def main(views, committed):
             for name in names]
     widths = [max(len(row[column]) for row in rows + [("view", "bytes", "SHA-256")]) for column in range(3)]
     rule = "  ".join("=" * width for width in widths)
-    print(f".. Written by flow/handoff_checksums.py from {views}; make handoff renews it.")
+    print(f".. Written by flow/handoff_checksums.py from {os.path.normpath(views)}; make handoff renews it.")
     print()
     print(rule)
     print("  ".join(text.ljust(width) for text, width in zip(("view", "bytes", "SHA-256"), widths)).rstrip())
@@ -34,6 +34,6 @@ def main(views, committed):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: handoff_checksums.py VIEWS COMMITTED")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) < 3:
+        sys.exit("usage: handoff_checksums.py VIEWS COMMITTED_NAME...")
+    main(sys.argv[1], sys.argv[2:])

@@ -24,3 +24,17 @@ lib = { slow = "build/final/kf_pairing/views/kf_pairing_SS.lib", typical = "buil
 [frozen]
 start = "build/ankaa_kf/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
+
+# Hand-off views of the revision that are committed for review, against the
+# ones that make handoff (final.handoff) writes from the layout
+[[rebuilt]]
+committed = "handoff/final/*.lef"
+built = "build/handoff/final/*.lef"
+
+[[rebuilt]]
+committed = "handoff/final/ankaa_kf_*.lib"
+built = "build/handoff/final/ankaa_kf_*.lib"
+
+[[rebuilt]]
+committed = "handoff/final/*.sdc"
+built = "build/handoff/final/*.sdc"
