@@ -28,6 +28,20 @@ kf_accum,setup_slack_ns,0.035501
 kf_accum,synth_cells,20153
 kf_accum,timed_endpoints,21312
 kf_accum,wire_length_um,221476
+kf_accum-final,bench_event_cycles,648
+kf_accum-final,bench_latency_cycles,87
+kf_accum-final,cell_area_um2,4614.83
+kf_accum-final,core_area_um2,10431.1
+kf_accum-final,die_area_um2,10947.1
+kf_accum-final,excepted_endpoints,0
+kf_accum-final,exceptions,2
+kf_accum-final,hold_slack_ns,0.009131
+kf_accum-final,period_ns,0.693
+kf_accum-final,power_mw,164.173
+kf_accum-final,setup_slack_ns,0.026823
+kf_accum-final,synth_cells,22942
+kf_accum-final,timed_endpoints,23396
+kf_accum-final,wire_length_um,239490
 kf_pairing,bench_event_cycles,648
 kf_pairing,bench_latency_cycles,87
 kf_pairing,cell_area_um2,8436.41
