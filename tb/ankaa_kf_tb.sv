@@ -108,6 +108,7 @@ module ankaa_kf_tb;
   int unsigned max_event_cycles = 0;
   int unsigned intervals = 0;
   int unsigned max_latency = 0;
+  int unsigned last_latency = 0;
   int unsigned latency_events = 0;
 
   // Counters as the bench sees them
@@ -303,8 +304,9 @@ module ankaa_kf_tb;
       entry.got_first = 1;
       if (entry.measure_latency) begin
         latency_events++;
-        if (cycle - entry.last_cycle > max_latency)
-          max_latency = cycle - entry.last_cycle;
+        last_latency = cycle - entry.last_cycle;
+        if (last_latency > max_latency)
+          max_latency = last_latency;
       end
     end
   endfunction
@@ -774,7 +776,15 @@ module ankaa_kf_tb;
     $display("FIGURE event_cycles %0d", max_event_cycles);
   endtask
 
-  // Latency: isolated events with candidates
+  // Directed latency events: inner peaks without a match ahead of the first
+  // matched one in the pairing's check order, the bin of the matched kink,
+  // and the outer peaks in the last bin of the kink's partition
+  localparam int LATENCY_CASES = 4;
+  localparam int CASE_AHEAD [LATENCY_CASES] = '{0, 1, 16, 63};
+  localparam int CASE_KINK_BIN [LATENCY_CASES] = '{56, 56, 56, BINS - 1};
+  localparam int CASE_LATE_OUTER [LATENCY_CASES] = '{0, 0, 0, OUTER_CAP};
+
+  // Latency: isolated events with candidates, then the directed events
   task automatic test_latency();
     Config next = base_config();
     next.tolerance = 31;
@@ -793,11 +803,115 @@ module ankaa_kf_tb;
       wait_events();
       wait_cycles(100);
     end
+    $display("bench: isolated events, longest latency %0d cycles", max_latency);
+
     latency_on = 0;
-    if (latency_events != 8)
-      fail($sformatf("latency measured on %0d of 8 events", latency_events));
+    disable_block();
+    configure(directed_config());
+    enable_block();
+
+    latency_on = 1;
+    for (int i = 0; i < LATENCY_CASES; i++) begin
+      EventBuilder builder;
+      int ahead;
+      int late;
+      if (!build_directed(CASE_AHEAD[i], CASE_KINK_BIN[i], CASE_LATE_OUTER[i], builder, ahead, late)) begin
+        fail($sformatf("bench: no event found with %0d unmatched inner peaks ahead of the first match", CASE_AHEAD[i]));
+        continue;
+      end
+      builder.shuffle();
+      send_event(builder, 250);
+      wait_events();
+      $display("bench: %0d unmatched inner peaks ahead of the first match, %0d outer peaks in the last bin, latency %0d cycles",
+               ahead, late, last_latency);
+      wait_cycles(100);
+    end
+    latency_on = 0;
+
+    if (latency_events != 8 + LATENCY_CASES)
+      fail($sformatf("latency measured on %0d of %0d events", latency_events, 8 + LATENCY_CASES));
     $display("FIGURE latency_cycles %0d", max_latency);
   endtask
+
+  // Radii of at most 8 move a projection by less than one bin across all 32
+  // columns, so an inner peak five bins or more from every outer peak never
+  // matches at tolerance 0.
+  localparam int CLEAR_BINS = 5;
+
+  function automatic Config directed_config();
+    Config next = base_config();
+    next.thresh_inner = 3;
+    next.thresh_outer = 3;
+    next.bin_origin = 1024;
+    next.bin_shift = 3;
+    next.q_step = 40;
+    next.radius = '{2, 4, 6, 8};
+    next.tolerance = 0;
+    next.min_dcurv = 1;
+    return next;
+  endfunction
+
+  // Position of the first matched inner peak in the pairing's check order
+  // (partition, bin, column), or -1 without a candidate. Also the most
+  // outer peaks that one partition keeps in the last bin.
+  function automatic int matched_position(EventBuilder builder, output int late);
+    EventInput trial = new();
+    EventResult result;
+    trial.inner = builder.inner;
+    trial.outer = builder.outer;
+    result = model.run(cfg, trial);
+    late = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      int count = 0;
+      for (int e = OUTER_CAP * p; e < OUTER_CAP * (p + 1); e++)
+        if (result.outer_valid[e] && result.outer_list[e].bin == BINS - 1)
+          count++;
+      if (count > late)
+        late = count;
+    end
+    if (result.candidates.size() == 0)
+      return -1;
+    foreach (result.inner_peaks[i])
+      if (result.inner_peaks[i].column == int'(result.candidates[0][89:85])
+          && result.inner_peaks[i].bin == int'(result.candidates[0][84:79]))
+        return i;
+    return -1;
+  endfunction
+
+  // The kink sits in the partition that holds the match. Every partition
+  // ahead of it gets a full inner store of single inner tracks, and its own
+  // partition gets the rest below the kink's bin.
+  function automatic bit build_directed(int ahead, int kink_bin, int late_outer, output EventBuilder builder,
+                                        output int found, output int late);
+    int part = ahead / INNER_CAP < PARTS ? ahead / INNER_CAP : PARTS - 1;
+    int top_bin = kink_bin - CLEAR_BINS;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      int columns [$];
+      builder = new_event();
+      for (int k = 0; k < COLUMNS; k++)
+        columns.push_back(COLUMNS * part + k);
+      if (!builder.add_kink(kink_bin, kink_bin, 0, BINS - 1, columns)
+          || matched_position(builder, late) != 0)
+        continue;
+
+      for (int k = 0; k < COLUMNS && late < late_outer; k++)
+        if (builder.add_track(COLUMNS * part + k, BINS - 1, 1, 3'b111))
+          void'(matched_position(builder, late));
+
+      // Two spare tracks fill a store even when two tracks share a cell
+      for (int p = 0; p < part; p++)
+        for (int t = 0; t < INNER_CAP + 2; t++)
+          void'(builder.add_track(COLUMNS * p + random.range(0, COLUMNS - 1), random.range(0, top_bin), 0, 3'b111));
+
+      found = matched_position(builder, late);
+      for (int t = 0; t < 200 && found >= 0 && found < ahead; t++)
+        if (builder.add_track(COLUMNS * part + random.range(0, COLUMNS - 1), random.range(0, top_bin), 0, 3'b111))
+          found = matched_position(builder, late);
+      if (found == ahead && late == late_outer)
+        return 1;
+    end
+    return 0;
+  endfunction
 
   // Core reset alone, in mid-traffic
   task automatic after_core_reset(Config next, bit full_check, int events);
