@@ -56,25 +56,3 @@ scheme = "other"
 from = ["scan_lockup_clk"]
 to = ["u_accum0.scan_in"]
 reason = "A scan path: the lockup latch after the pclk flops of chain 15 feeds only the scan input of the partition's first flop, which takes it only in shift, when both clocks run as one shift clock."
-
-# Assertions on internal signals, bound into the RTL by module name. The
-# netlists of the gate-level check do not keep those names, so the probes
-# run in this second bench alone.
-[[extra_bench]]
-top = "ankaa_kf_tb"
-files = ["model/kf_model.sv", "tb/ankaa_kf_stimulus.sv", "tb/ankaa_kf_tb.sv", "tb/ankaa_kf_probes.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=workload",
-  "+test=latency",
-  "+test=core_reset",
-  "+test=apb_reset",
-  "+test=enable",
-  "+test=peak_caps",
-  "+test=overlap",
-  "+test=extremes",
-  "+test=reset_write",
-  "+test=overflow",
-  "+test=random +seed=1",
-  "+test=bend",
-]

@@ -899,14 +899,21 @@ module ankaa_kf_tb;
           void'(matched_position(builder, late));
 
       // Two spare tracks fill a store even when two tracks share a cell
-      for (int p = 0; p < part; p++)
-        for (int t = 0; t < INNER_CAP + 2; t++)
-          void'(builder.add_track(COLUMNS * p + random.range(0, COLUMNS - 1), random.range(0, top_bin), 0, 3'b111));
+      for (int p = 0; p < part; p++) begin
+        for (int t = 0; t < INNER_CAP + 2; t++) begin
+          int column = COLUMNS * p + random.range(0, COLUMNS - 1);
+          int bin = random.range(0, top_bin);
+          void'(builder.add_track(column, bin, 0, 3'b111));
+        end
+      end
 
       found = matched_position(builder, late);
-      for (int t = 0; t < 200 && found >= 0 && found < ahead; t++)
-        if (builder.add_track(COLUMNS * part + random.range(0, COLUMNS - 1), random.range(0, top_bin), 0, 3'b111))
+      for (int t = 0; t < 200 && found >= 0 && found < ahead; t++) begin
+        int column = COLUMNS * part + random.range(0, COLUMNS - 1);
+        int bin = random.range(0, top_bin);
+        if (builder.add_track(column, bin, 0, 3'b111))
           found = matched_position(builder, late);
+      end
       if (found == ahead && late == late_outer)
         return 1;
     end
