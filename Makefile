@@ -275,7 +275,7 @@ CI = $(BUILD)/ci
 levels = kf_accum kf_pairing ankaa_kf
 
 .PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check tools.check
-ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck ci.layout
+ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck probes final.probes ci.layout
 
 # The flow's tools must be on PATH before any stage starts
 tools.check:
@@ -332,6 +332,41 @@ xcheck:
 
 final.xcheck: $(FINAL)/src/.patched
 	$(call xcheck_level,$(FINAL)/xcheck,$(FINAL)/src/rtl)
+
+# ---------------------------------------------------------------------------
+# Internal assertions
+# Every bench run of design.json with tb/ankaa_kf_probes.sv bound into the
+# RTL of each revision. Netlists, and the flattened design of the sign-off
+# command's mutant check, lose the names that the probes bind to.
+
+.PHONY: probes final.probes
+PROBES_RTL ?= rtl
+
+# $(call probes_level,folder,RTL folder)
+define probes_level
+	@mkdir -p $(1)
+	printf '%s\n' $(2)/kf_pkg.sv models/fakeregfile_64x64.sv models/ICGx2_ASAP7_75t_L.sv \
+	  $$(ls $(2)/*.sv | grep -v /kf_pkg.sv) model/kf_model.sv tb/ankaa_kf_stimulus.sv \
+	  tb/ankaa_kf_tb.sv tb/ankaa_kf_probes.sv > $(1)/files.f
+	python3 -c "import json; d = json.load(open('design.json')); \
+	  print('\n'.join(a + ' +period_ns=%g' % d['clocks'][0]['period_ns'] for a in d['bench']['plusargs']))" > $(1)/runs.txt
+	@test -s $(1)/runs.txt
+	@failed=; while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/ +period_ns=.*//' | tr -d '+' | tr ' ' ','); \
+	  $(call probe_run,$(1)/$$name.log,$(1)/files.f,$$args) \
+	    && tail -1 $(1)/$$name.log | grep -qx 'BENCH PASS' \
+	    && ! grep -q 'PROBE FAIL' $(1)/$$name.log \
+	    || { grep -m2 -h 'PROBE FAIL\|BENCH FAIL\|ERROR' $(1)/$$name.log; failed="$$failed $$name"; }; \
+	done < $(1)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "probes $(2) failed:$$failed"; exit 1; fi
+	@echo "probes $(2): $$(wc -l < $(1)/runs.txt) runs pass"
+endef
+
+probes:
+	$(call probes_level,$(BUILD)/probes,$(PROBES_RTL))
+
+final.probes: $(FINAL)/src/.patched
+	$(call probes_level,$(FINAL)/probes,$(FINAL)/src/rtl)
 
 # ---------------------------------------------------------------------------
 # Flat timing
@@ -405,7 +440,7 @@ define signoff_run
 	for level in $(levels); do \
 	  $(SIGNOFF) run signoff/$$level$(1).toml --out $(BUILD)/signoff/$$level$(1) || failed="$$failed $$level$(1)"; \
 	done; \
-	for check in xcheck scan_shift equiv flat_timing context_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
+	for check in xcheck probes scan_shift equiv flat_timing context_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
 	  $(MAKE) --no-print-directory $(2)$$check || failed="$$failed $(2)$$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \

@@ -1,6 +1,5 @@
 // Assertions on internal signals, bound into the RTL. Netlists do not keep
-// these names, so only the probe bench in the sign-off configurations lists
-// this file.
+// these names, so only make probes compiles this file with the bench.
 
 // Bank clock gate
 module kf_bank_probe (
