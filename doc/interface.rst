@@ -229,8 +229,40 @@ event's last candidate, ``cand_last`` is high for one cycle with
 follows its ``cand_last``. There is no back-pressure on the candidate
 stream.
 
-Latency from ``stub_last`` to the event's first candidate, with empty stub
-buffers and no other event in the pipeline, is at most 90 cycles.
+Latency
+-------
+
+Latency counts ``clk`` cycles from ``stub_last`` to the event's first
+candidate, with empty stub buffers and no other event in the pipeline. The
+pairing starts on inner peaks only when the outer list is complete, which is
+after the last scan step, and then checks one inner peak a cycle in port
+order (partition 0 first) and, within a partition, in scan order. So the
+first candidate comes from the first inner peak in that order that has a
+match, and every inner peak without a match checked ahead of it adds one
+cycle. A partition sends one outer beat a cycle, so outer peaks found at the
+end of the scan hold back the list as well, by one cycle for each outer peak
+in bin 63.
+
+The latency is 87 + U + L cycles. U is the number of inner peaks without a
+match ahead of the first matched one, and L is the number of outer peaks
+that the partition with the most of them keeps in bin 63. The caps set both
+ranges: 16 inner peaks from each of the four partitions leave at most 63
+ahead of the last one, and a partition keeps at most 8 outer peaks. Run B02
+measured these directed events:
+
+==================================================  =======
+event                                               latency
+==================================================  =======
+first inner peak checked matches                    87
+one inner peak without a match ahead                88
+16 ahead (the full store of partition 0)            103
+63 ahead, 8 outer peaks of partition 3 in bin 63    158
+==================================================  =======
+
+The specification's limit of 90 cycles therefore holds only while U + L is
+at most 3. The worst legal case takes 158 cycles, 68 over the limit, and the
+block does not meet the limit for such events. The bench's isolated events,
+whose first inner peak checked has a match, took 87 cycles in the same run.
 
 Control and status
 ------------------
