@@ -5,7 +5,7 @@ One line a run that decided something. WNS and TNS are setup figures at the
 SS corner, after the stage named, with placement or global-route parasitics.
 Hold is with ideal clocks. Overflow is in global-route tracks. Area is the
 standard-cell area of the level itself, without macros or partitions. B01
-holds the bench figures.
+and B02 hold the bench figures.
 
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 run   level                       stage         WNS (ps)    TNS (ps)    hold (ps)  overflow   DRC    area um2   record
@@ -37,6 +37,7 @@ R10   kf_pairing                  sign-off      +46.9       0           +8.1    
 R10   ankaa_kf base               sign-off      -4.0        -4.0        +12.2      --         --     7,736      `R10 <R10-signoff.rst>`_
 R10   all levels, final revision  routed        see R10     --          --         --         0      --         `R10 <R10-signoff.rst>`_
 R11   ankaa_kf base, ECO'd        sign-off      +8.3        0           +11.3      --         0      7,740      `R11 <R11-top-eco.rst>`_
+B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
 DRC is the router's count and stays empty until detailed routing. From R07
