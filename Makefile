@@ -356,7 +356,7 @@ define probes_level
 	  $(call probe_run,$(1)/$$name.log,$(1)/files.f,$$args) \
 	    && tail -1 $(1)/$$name.log | grep -qx 'BENCH PASS' \
 	    && ! grep -q 'PROBE FAIL' $(1)/$$name.log \
-	    || { grep -m2 -h 'PROBE FAIL\|BENCH FAIL\|ERROR' $(1)/$$name.log; failed="$$failed $$name"; }; \
+	    || { grep -m2 -h 'PROBE FAIL\|BENCH FAIL' $(1)/$$name.log || tail -3 $(1)/$$name.log; failed="$$failed $$name"; }; \
 	done < $(1)/runs.txt; \
 	if [ -n "$$failed" ]; then echo "probes $(2) failed:$$failed"; exit 1; fi
 	@echo "probes $(2): $$(wc -l < $(1)/runs.txt) runs pass"
