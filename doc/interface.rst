@@ -261,8 +261,8 @@ one inner peak without a match ahead                88
 
 The specification's limit of 90 cycles therefore holds only while U + L is
 at most 3. The worst legal case takes 158 cycles, 68 over the limit, and the
-block does not meet the limit for such events. The bench's isolated events,
-whose first inner peak checked has a match, took 87 cycles in the same run.
+block does not meet the limit for such events. The bench's isolated events
+(two kinks and some noise at tolerance 31) took 87 cycles in the same run.
 
 Control and status
 ------------------
