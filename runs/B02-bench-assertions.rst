@@ -118,8 +118,8 @@ cycle each for the kink in bins 56 to 62.
 
 The same check on ``kf_accum`` and ``kf_pairing`` passed as well, with
 every line covered: 272 of 272 and 92 of 94 branches (97.9%) in
-``kf_accum``, whose base step register added two lines and one branch since
-the last count, and 138 of 138 and 48 of 48 in ``kf_pairing``.
+``kf_accum`` (two lines and one branch more than the count in the bench
+notes before), and 138 of 138 and 48 of 48 in ``kf_pairing``.
 
 ``make xcheck`` passed. Not run: the gate-level check, the final revision's
 sign-off bench and coverage, and the mutant check of the two partitions.
