@@ -264,6 +264,29 @@ final.checked: final.kf_accum.check final.kf_pairing.check final.ankaa_kf.check
 pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture final.$(level).picture)
 routed_pictures: $(foreach level,kf_accum kf_pairing ankaa_kf,$(level).picture_routed)
 
+# Static IR-drop maps of the top, from the sign-off command's IR folder. The
+# IR check runs at the typical corner, whose supply is 0.70 V.
+IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct = \([0-9.]*\).*/\1/p' signoff/ankaa_kf.limits.toml)
+
+.PHONY: ir_maps final.ir_maps
+
+# $(call ir_maps_run,revision folder,sign-off folder,picture name)
+define ir_maps_run
+	@test -n "$(IR_LIMIT_PCT)" || { echo "no ir_drop_pct in signoff/ankaa_kf.limits.toml"; exit 1; }
+	@mkdir -p $(PICTURES)
+	for net in VDD VSS; do \
+	  python3 flow/ir_map.py $(2)/ir/$$net.voltage.csv $(1)/ankaa_kf/6_final.def \
+	    $(PICTURES)/$(3).ir.$$net.png 0.70 $(IR_LIMIT_PCT) \
+	    $(1)/kf_accum/views/kf_accum.lef $(1)/kf_pairing/views/kf_pairing.lef || exit 1; \
+	done
+endef
+
+ir_maps:
+	$(call ir_maps_run,$(BUILD),$(BUILD)/signoff/ankaa_kf,ankaa_kf)
+
+final.ir_maps:
+	$(call ir_maps_run,$(FINAL),$(BUILD)/signoff/ankaa_kf-final,final.ankaa_kf)
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # The sign-off command judges the sources at every level, the mutants at the
@@ -392,6 +415,44 @@ flat_timing: $(BUILD)/ankaa_kf/6_final.odb
 final.flat_timing: $(FINAL)/ankaa_kf/6_final.odb
 	$(call flat_timing_run,$(FINAL))
 
+# Accumulator timing in each part_id context
+# The top ties part_id of each accumulator to its own value, which the timer
+# sees at gates whose inputs switch together. The routed partition is
+# therefore timed once for each value, setup at SS and hold at FF, one session
+# each.
+.PHONY: context_timing final.context_timing
+
+# A figure of more than five digits is no slack, so it fails as unparsed.
+context_line = ^context part_id [0-3] corner (SS|FF) (setup|hold) WNS -?[0-9]{1,5}\.[0-9] ps TNS -?[0-9]{1,7}\.[0-9] ps$$
+
+# $(call context_timing_run,revision folder)
+define context_timing_run
+	@mkdir -p $(1)/kf_accum/context
+	@failed=; for context in 0 1 2 3; do for corner in SS FF; do \
+	  report=$(1)/kf_accum/context/part_id$${context}_$$corner.rpt; \
+	  log=$(1)/kf_accum/context/part_id$${context}_$$corner.log; \
+	  rm -f $$report; \
+	  PART_ID=$$context CORNER=$$corner DESIGN_NAME=kf_accum RESULTS_DIR=$(1)/kf_accum \
+	  REPORTS_DIR=$(1)/kf_accum/context VIEWS_DIR=$(1) \
+	  $(call pnr_run,$$log,flow/context_timing.tcl) \
+	    || { tail -3 $$log; failed=1; continue; }; \
+	  line=$$(head -1 $$report 2>/dev/null); \
+	  if ! echo "$$line" | grep -Eq '$(context_line)'; then \
+	    echo "unparsed line in $$report: $$line"; failed=1; continue; \
+	  fi; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '{ exit ($$8 < 0 || $$11 < 0) }' || failed=1; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "CONTEXT TIMING FAIL: $(1)/kf_accum"; exit 1; fi; \
+	echo "CONTEXT TIMING PASS: $(1)/kf_accum"
+endef
+
+context_timing: $(BUILD)/kf_accum/6_final.odb | $(platform_copies)
+	$(call context_timing_run,$(BUILD))
+
+final.context_timing: $(FINAL)/kf_accum/6_final.odb | $(platform_copies)
+	$(call context_timing_run,$(FINAL))
+
 # Clock insertion delay and skew of each routed level at the slow and fast
 # corners; across the hierarchy they come with the flat timing
 .PHONY: clock_report final.clock_report
@@ -402,7 +463,7 @@ define clock_report_run
 	  CORNER=$$corner DESIGN_NAME=$$level RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
 	  $(call pnr_run,$(1)/$$level/logs/clock_$$corner.log,flow/clock_report.tcl) \
 	    || { tail -3 $(1)/$$level/logs/clock_$$corner.log; exit 1; }; \
-	  tail -1 $(1)/$$level/reports/clock_$$corner.rpt; \
+	  grep -E 'clock |^all flops' $(1)/$$level/reports/clock_$$corner.rpt; \
 	done; done
 endef
 
@@ -411,6 +472,143 @@ clock_report: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
 
 final.clock_report: $(foreach level,$(levels),$(FINAL)/$(level)/6_final.odb)
 	$(call clock_report_run,$(FINAL))
+
+# ---------------------------------------------------------------------------
+# Frozen floorplan
+# The final revision against the base: SRAM places and orientations in the
+# accumulator, partition places and orientations at the top, every
+# special-net shape of each level, and the partitions' supply pins. The
+# sign-off command's [frozen] table holds the outline and pins. It reads the
+# layouts as they stand and builds nothing, so a missing layout fails it.
+
+.PHONY: frozen_floorplan
+
+frozen_macros_kf_accum = fakeregfile_64x64
+frozen_macros_ankaa_kf = kf_accum,kf_pairing
+frozen_lef = $(if $(filter ankaa_kf,$(1)),,--lef $(BUILD)/$(1)/views/$(1).lef $(FINAL)/$(1)/views/$(1).lef)
+
+frozen_floorplan:
+	@failed=; \
+	for level in $(levels); do \
+	  case $$level in \
+	    kf_accum) options="--macros $(frozen_macros_kf_accum) $(call frozen_lef,kf_accum)" ;; \
+	    kf_pairing) options="$(call frozen_lef,kf_pairing)" ;; \
+	    ankaa_kf) options="--macros $(frozen_macros_ankaa_kf)" ;; \
+	  esac; \
+	  python3 flow/frozen_floorplan.py $$level $(BUILD)/$$level/6_final.def $(FINAL)/$$level/6_final.def \
+	    $$options || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "frozen floorplan differs or can't be read:$$failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# Every level of a revision as the processor takes it, in build/handoff/base
+# or build/handoff/final: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist,
+# SPEF and the SDC of each mode. The top's LEF, Liberty and SDC and the
+# partitions' LEF and SDC are copied into handoff/REVISION for review, with
+# the checksums of the rest.
+
+include tools/handoff.mk
+
+.PHONY: handoff final.handoff
+HANDOFF = $(BUILD)/handoff
+corners = SS TT FF
+modes = func shift
+handoff_committed = ankaa_kf.lef $(foreach corner,$(corners),ankaa_kf_$(corner).lib) \
+  $(foreach level,$(levels),$(foreach mode,$(modes),$(level).$(mode).sdc)) kf_accum.lef kf_pairing.lef
+
+# $(call handoff_inputs,revision folder)
+handoff_inputs = $(foreach level,$(levels),$(1)/$(level)/6_final.odb $(1)/$(level)/views/$(level)_SS.lib)
+
+# $(call handoff_copy,file,view,comment start,comment end,source): a text
+# view whose first line names its source in place of the tool's stamp
+handoff_copy = { echo "$(3) Hand-off view written by make from $(5)$(if $(4), $(4))"; $(call unstamp,$(1)); } > $(2)
+
+# $(call handoff_run,revision folder,revision name)
+define handoff_run
+	rm -rf $(HANDOFF)/$(2)
+	mkdir -p $(HANDOFF)/$(2)
+	for level in $(levels); do for mode in $(modes); do \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(2)/$$level.$$mode.sdc.part CORNER=SS DESIGN_NAME=$$level \
+	  RESULTS_DIR=$(1)/$$level REPORTS_DIR=$(1)/$$level/reports VIEWS_DIR=$(1) \
+	  $(call pnr_run,$(1)/$$level/logs/handoff_$$mode.log,flow/handoff_sdc.tcl) \
+	    || { tail -3 $(1)/$$level/logs/handoff_$$mode.log; exit 1; }; \
+	done; done
+	set -e; for level in $(levels); do \
+	  from=$(1)/$$level; to=$(HANDOFF)/$(2)/$$level; \
+	  cp $$from/6_final.gds $$to.gds; \
+	  $(call handoff_copy,$$from/6_final.def,$$to.def,#,,$$from/6_final.def); \
+	  $(call handoff_copy,$$from/6_final.v,$$to.v,//,,$$from/6_final.v); \
+	  $(call handoff_copy,$$from/views/$$level.lef,$$to.lef,#,,$$from/views/$$level.lef); \
+	  cp $$from/6_final.spef $${to}_SS.spef; \
+	  for corner in $(corners); do \
+	    $(call handoff_copy,$$from/views/$${level}_$$corner.lib,$${to}_$$corner.lib,/*,*/,$$from/views/$${level}_$$corner.lib); \
+	    test $$corner = SS || ln -f $${to}_SS.spef $${to}_$$corner.spef; \
+	  done; \
+	  for mode in $(modes); do \
+	    $(call handoff_copy,$$to.$$mode.sdc.part,$$to.$$mode.sdc,#,,constraints/$$level.$$mode.sdc on $$from/6_final.odb); \
+	    rm $$to.$$mode.sdc.part; \
+	  done; \
+	done
+	python3 flow/handoff_checksums.py $(HANDOFF)/$(2) $(handoff_committed) > $(HANDOFF)/$(2)/checksums.rst
+	@echo "hand-off views of the $(2) revision in $(HANDOFF)/$(2)"
+endef
+
+# $(call handoff_publish,revision name): the text views and checksums into
+# the committed folder, which the sign-off command's rebuilt check then
+# compares with a later build
+define handoff_publish
+	rm -rf handoff/$(1)
+	mkdir -p handoff/$(1)
+	cp $(addprefix $(HANDOFF)/$(1)/,$(handoff_committed) checksums.rst) handoff/$(1)/
+endef
+
+.PHONY: handoff.publish final.handoff.publish
+
+handoff: $(call handoff_inputs,$(BUILD))
+	$(call handoff_run,$(BUILD),base)
+
+final.handoff: $(call handoff_inputs,$(FINAL))
+	$(call handoff_run,$(FINAL),final)
+
+handoff.publish: handoff
+	$(call handoff_publish,base)
+
+final.handoff.publish: final.handoff
+	$(call handoff_publish,final)
+
+# Extraction comparison
+# The flow's SPEF of each routed level against another extraction of the same
+# layout, on the same worst paths: setup at SS and hold at FF. The folder
+# EXTRACTION_DATA holds LEVEL/6_final.odb, the views of the partitions, the
+# flow's SPEF as LEVEL/$(EXTRACTION_FLOW) and the other extraction as
+# LEVEL/$(EXTRACTION_OTHER)_SS.spef and _FF.spef.
+EXTRACTION_DATA ?= $(BUILD)/extraction
+EXTRACTION_FLOW ?= 6_final.spef
+EXTRACTION_OTHER ?= signoff
+.PHONY: extraction_table
+
+# $(call extraction_session,level,corner,parasitics,table[,paths to time again])
+extraction_session = PARASITICS=$(3) PATHS_OUT=$(4) $(if $(5),PATHS_IN=$(5)) \
+  RESULTS_DIR=$(EXTRACTION_DATA)/$(1) CORNER=$(2) DESIGN_NAME=$(1) \
+  REPORTS_DIR=$(EXTRACTION_DATA)/$(1)/reports VIEWS_DIR=$(EXTRACTION_DATA) \
+  $(call pnr_run,$(4).log,flow/extraction_paths.tcl) || { tail -3 $(4).log; exit 1; }
+
+extraction_table: | $(platform_copies)
+	@tables=$(EXTRACTION_DATA)/tables_$(basename $(EXTRACTION_FLOW)).rst; rm -f $$tables; \
+	for level in $(levels); do for corner in SS FF; do \
+	  folder=$(EXTRACTION_DATA)/$$level/compare_$(basename $(EXTRACTION_FLOW)); mkdir -p $$folder; \
+	  flow=$(EXTRACTION_DATA)/$$level/$(EXTRACTION_FLOW); \
+	  other=$(EXTRACTION_DATA)/$$level/$(EXTRACTION_OTHER)_$$corner.spef; \
+	  $(call extraction_session,$$level,$$corner,$$flow,$$folder/flow_$$corner.worst); \
+	  $(call extraction_session,$$level,$$corner,$$other,$$folder/other_$$corner.worst); \
+	  python3 flow/extraction_table.py merge $$folder/$$corner.paths $$folder/flow_$$corner.worst $$folder/other_$$corner.worst || exit 1; \
+	  $(call extraction_session,$$level,$$corner,$$flow,$$folder/flow_$$corner.timed,$$folder/$$corner.paths); \
+	  $(call extraction_session,$$level,$$corner,$$other,$$folder/other_$$corner.timed,$$folder/$$corner.paths); \
+	  python3 flow/extraction_table.py table --title "$$level, $$corner" \
+	    $$folder/flow_$$corner.timed $$folder/other_$$corner.timed $$flow $$other >> $$tables || exit 1; \
+	  echo >> $$tables; \
+	done; done; echo "tables in $$tables"
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -434,7 +632,7 @@ $(FINAL)/designs/%.json: designs/%.json $(FINAL)/src/.patched
 	@mkdir -p $(dir $@)
 	sed 's|"rtl/|"$(FINAL)/src/rtl/|' $< > $@
 
-# $(call signoff_run,configuration suffix,target prefix)
+# $(call signoff_run,configuration suffix,target prefix,further checks)
 define signoff_run
 	@failed=; \
 	for level in $(levels); do \
@@ -443,11 +641,14 @@ define signoff_run
 	for check in xcheck probes scan_shift equiv flat_timing context_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
 	  $(MAKE) --no-print-directory $(2)$$check || failed="$$failed $(2)$$check"; \
 	done; \
+	for check in $(3); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off passed at every level of the $(if $(2),final,base) revision"
 endef
 
-signoff: layout final.layout final.designs
+signoff: layout final.layout final.designs handoff final.handoff
 	@failed=; \
 	$(MAKE) --no-print-directory base.signoff || failed="$$failed base"; \
 	$(MAKE) --no-print-directory final.signoff || failed="$$failed final"; \
@@ -455,11 +656,11 @@ signoff: layout final.layout final.designs
 	echo "sign-off passed at every level of both revisions"
 
 .PHONY: base.signoff
-base.signoff: layout
+base.signoff: layout handoff
 	$(call signoff_run,,)
 
-final.signoff: final.layout final.designs
-	$(call signoff_run,-final,final.)
+final.signoff: final.layout final.designs final.handoff
+	$(call signoff_run,-final,final.,frozen_floorplan)
 
 # Scan shift and equivalence targets, which use the level rules above
 include scan.mk
