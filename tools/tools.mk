@@ -31,8 +31,3 @@ xcheck_run = $(POPPY) sim -f $(2) --top ankaa_kf_xcheck_tb --seed 1 > $(1) 2>&1
 # Layout steps with the layout tool's own commands, sourced by flow/common.tcl
 export PNR_STEPS = tools/pnr_steps.tcl
 pnr_inputs += tools/pnr_steps.tcl
-
-# Bench run with the internal assertions: $(call probe_run,log,file list,
-# plusargs). The compiled bench is kept beside the log for the next run.
-probe_run = $(POPPY) sim -f $(2) --top ankaa_kf_tb --seed 1 --timescale 1ns/1ps \
-  --cache $(dir $(1))cache --threads 1 $(3) > $(1) 2>&1
