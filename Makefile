@@ -363,6 +363,7 @@ final.xcheck: $(FINAL)/src/.patched
 # command's mutant check, lose the names that the probes bind to.
 
 .PHONY: probes final.probes
+include tools/probes.mk
 PROBES_RTL ?= rtl
 
 # $(call probes_level,folder,RTL folder)
