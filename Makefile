@@ -306,9 +306,9 @@ tools.check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci.function:
-	for level in $(levels); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out $(CI)/$$level.function || exit 1; \
+ci.function: final.designs
+	for config in $(levels) $(addsuffix -final,$(levels)); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage --out $(CI)/$$config.function || exit 1; \
 	done
 
 ci.mutants: ci.function
