@@ -156,22 +156,38 @@ package kf_stimulus;
         int outer_column = columns.size() != 0 ? columns[random.range(0, columns.size() - 1)] : random.range(0, ALL_COLUMNS - 1);
         int inner_bin = random.range(inner_low, inner_high);
         int radius_index = random.range(0, RADII - 1);
-        int outer_bin;
         int distance = inner_column > outer_column ? inner_column - outer_column : outer_column - inner_column;
         if (distance < int'(cfg.min_dcurv))
           continue;
-        outer_bin = kink_outer_bin(inner_column, inner_bin, outer_column, radius_index);
-        if (outer_bin < outer_low || outer_bin > outer_high || outer_bin < 0 || outer_bin >= BINS)
-          continue;
-        if (!add_track(inner_column, inner_bin, 0, 3'b111))
-          continue;
-        if (!add_track(outer_column, outer_bin, 1, 3'b111)) begin
-          repeat (3) void'(inner.pop_back());
-          continue;
-        end
-        return 1;
+        if (try_kink(inner_column, inner_bin, outer_column, radius_index, outer_low, outer_high))
+          return 1;
       end
       return 0;
+    endfunction
+
+    // Kink between two given columns, at any bins and radius
+    function bit add_kink_between(int inner_column, int outer_column, int tries = 60);
+      for (int t = 0; t < tries; t++) begin
+        int inner_bin = random.range(0, BINS - 1);
+        int radius_index = random.range(0, RADII - 1);
+        if (try_kink(inner_column, inner_bin, outer_column, radius_index, 0, BINS - 1))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit try_kink(int inner_column, int inner_bin, int outer_column, int radius_index,
+                          int outer_low, int outer_high);
+      int outer_bin = kink_outer_bin(inner_column, inner_bin, outer_column, radius_index);
+      if (outer_bin < outer_low || outer_bin > outer_high || outer_bin < 0 || outer_bin >= BINS)
+        return 0;
+      if (!add_track(inner_column, inner_bin, 0, 3'b111))
+        return 0;
+      if (!add_track(outer_column, outer_bin, 1, 3'b111)) begin
+        repeat (3) void'(inner.pop_back());
+        return 0;
+      end
+      return 1;
     endfunction
 
     function stub_t noise_stub(bit outer_stream, int phi_low, int phi_high);

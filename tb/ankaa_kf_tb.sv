@@ -11,6 +11,8 @@ module ankaa_kf_tb;
   localparam int QUIET_AFTER_RESET = 16;
   localparam int MESSAGE_LIMIT = 40;
   localparam int EVENT_TIMEOUT = 6000;
+  localparam int WINDOW_KINKS = 12;
+  localparam int WINDOW_EVENTS = 40;
 
   // Pins
   logic         clk = 0;
@@ -1628,11 +1630,119 @@ module ankaa_kf_tb;
     end
   endtask
 
+  // One bound of one window, for a stub placed just outside it
+  typedef struct {
+    int column;
+    int layer;
+    bit high;
+  } window_bound_t;
+
+  function automatic window_bound_t take_bound(ref window_bound_t bounds [$], input int avoid_column = -1);
+    window_bound_t bound;
+    int index = random.range(0, bounds.size() - 1);
+    for (int t = 0; t < 8 && bounds[index].column == avoid_column; t++)
+      index = random.range(0, bounds.size() - 1);
+    bound = bounds[index];
+    bounds.delete(index);
+    return bound;
+  endfunction
+
+  // Bends of the newest track in a column: inside every window, except the
+  // stub of the bound's layer, which lies one step outside that bound
+  function automatic void set_track_bends(EventBuilder builder, bit outer_stream, window_bound_t bound);
+    for (int j = 0; j < STREAM_LAYERS; j++) begin
+      int index = (outer_stream ? builder.outer.size() : builder.inner.size()) - STREAM_LAYERS + j;
+      int layer = outer_stream ? j + 4 : j + 1;
+      bit [3:0] low = cfg.window_low[bound.column][layer - 1];
+      bit [3:0] high = cfg.window_high[bound.column][layer - 1];
+      bit [3:0] bend = 4'(random.range(int'(low), int'(high)));
+      if (layer == bound.layer)
+        bend = bound.high ? high + 4'd1 : low - 4'd1;
+      if (outer_stream)
+        builder.outer[index].bend = bend;
+      else
+        builder.inner[index].bend = bend;
+    end
+  endfunction
+
+  // Events of kinks in which each track has one stub just outside one bound
+  // of its column's window. A bound counts once opening it alone changes
+  // the event's candidates in the model. Until then it goes back for a later
+  // event.
+  task automatic send_window_events();
+    window_bound_t inner_bounds [$];
+    window_bound_t outer_bounds [$];
+    int total;
+    int decided = 0;
+    int events = 0;
+
+    foreach (cfg.window_low[c, l]) begin
+      for (int high = 0; high < 2; high++) begin
+        window_bound_t bound = '{c, l + 1, high[0]};
+        if (l < STREAM_LAYERS)
+          inner_bounds.push_back(bound);
+        else
+          outer_bounds.push_back(bound);
+      end
+    end
+    total = inner_bounds.size() + outer_bounds.size();
+
+    while (inner_bounds.size() + outer_bounds.size() != 0 && events < WINDOW_EVENTS) begin
+      EventBuilder builder = new_event();
+      window_bound_t tried [$];
+
+      for (int k = 0; k < WINDOW_KINKS && inner_bounds.size() + outer_bounds.size() != 0; k++) begin
+        window_bound_t inner;
+        window_bound_t outer;
+        if (inner_bounds.size() != 0)
+          inner = take_bound(inner_bounds);
+        else
+          inner = '{random.range(0, ALL_COLUMNS - 1), 0, 0};
+        if (outer_bounds.size() != 0)
+          outer = take_bound(outer_bounds, inner.column);
+        else
+          outer = '{random.range(0, ALL_COLUMNS - 1), 0, 0};
+        if (inner.column != outer.column && builder.add_kink_between(inner.column, outer.column)) begin
+          set_track_bends(builder, 0, inner);
+          set_track_bends(builder, 1, outer);
+        end
+        if (inner.layer != 0)
+          tried.push_back(inner);
+        if (outer.layer != 0)
+          tried.push_back(outer);
+      end
+
+      builder.shuffle();
+      send_event(builder, 2 * WINDOW_KINKS * STREAM_LAYERS);
+      wait_events();
+      events++;
+
+      foreach (tried[i]) begin
+        Config open = cfg.copy();
+        EventResult result;
+        if (tried[i].high)
+          open.window_high[tried[i].column][tried[i].layer - 1] = 4'hF;
+        else
+          open.window_low[tried[i].column][tried[i].layer - 1] = 4'h0;
+        result = model.run(open, last_input);
+        if (result.candidates != last_result.candidates)
+          decided++;
+        else if (tried[i].layer <= STREAM_LAYERS)
+          inner_bounds.push_back(tried[i]);
+        else
+          outer_bounds.push_back(tried[i]);
+      end
+    end
+
+    $display("bench: %0d of %0d window bounds decide a candidate, over %0d events", decided, total, events);
+    if (decided != total)
+      fail($sformatf("bench: %0d window bounds decided no candidate", total - decided));
+  endtask
+
   // Bend windows, or their addresses refused in the base revision
   task automatic test_bend();
     Config next = base_config();
     bit [31:0] value;
-    int filtered_events = 0;
     configure(next);
     if (!BEND_WINDOWS) begin
       bit [11:0] probes [$] = {window_address(0, 1), window_address(ALL_COLUMNS - 1, 6), window_address(13, 4),
@@ -1642,6 +1752,9 @@ module ankaa_kf_tb;
         write_register(probes[p], 32'h0000_0305, 1);
       end
       check_configuration();
+      enable_block();
+      repeat (4)
+        send_plain(6, 100, 100, 300);
     end
     else begin
       bit [11:0] probes [$] = {12'h400 + 12'(32 * COLUMNS), 12'h418, 12'h41C, 12'hBFC};
@@ -1651,42 +1764,24 @@ module ankaa_kf_tb;
       end
       check_register(window_address(0, 1));
       check_register(window_address(ALL_COLUMNS - 1, 6));
+
+      // Both bounds of every window moved off their reset values. The
+      // steeper Q_STEP spreads each track's votes over more bins in the
+      // other columns, which keeps chance peaks below the peak caps.
       next = cfg.copy();
-      for (int w = 0; w < 24; w++) begin
-        int column = random.range(0, ALL_COLUMNS - 1);
-        int layer = random.range(1, LAYERS);
-        int low = random.range(0, 10);
-        next.window_low[column][layer - 1] = 4'(low);
-        next.window_high[column][layer - 1] = 4'(random.range(low, 15));
+      next.q_step = 40;
+      foreach (next.window_low[c, l]) begin
+        int low = random.range(1, 7);
+        next.window_low[c][l] = 4'(low);
+        next.window_high[c][l] = 4'(random.range(low + 2, 14));
       end
       configure(next);
-      for (int c = 0; c < ALL_COLUMNS; c += 5)
-        check_register(window_address(c, c % LAYERS + 1));
-    end
-    enable_block();
-    for (int e = 0; e < 4; e++) begin
-      send_plain(6, 100, 100, 300);
-
-      // The windows must matter, or the run shows nothing
-      if (BEND_WINDOWS) begin
-        Config open = cfg.copy();
-        EventResult unfiltered;
-        wait_plan();
-        foreach (open.window_low[c, l]) begin
-          open.window_low[c][l] = 4'h0;
-          open.window_high[c][l] = 4'hF;
-        end
-        unfiltered = model.run(open, last_input);
-        if (unfiltered.candidates != last_result.candidates)
-          filtered_events++;
-      end
+      foreach (next.window_low[c, l])
+        check_register(window_address(c, l + 1));
+      enable_block();
+      send_window_events();
     end
     wait_events();
-    if (BEND_WINDOWS) begin
-      $display("bench: the bend windows change the candidates of %0d of 4 events", filtered_events);
-      if (filtered_events == 0)
-        fail("bench: the bend windows changed the candidates of no event");
-    end
   endtask
 
   // End of run: drain, counters, verdict
@@ -1728,6 +1823,7 @@ module ankaa_kf_tb;
     case (test_name)
       "workload":    watchdog_cycles = 30000;
       "random":      watchdog_cycles = 40000;
+      "bend":        watchdog_cycles = 80000;
       default:       watchdog_cycles = 25000;
     endcase
 
