@@ -1,7 +1,7 @@
 // Assertions on internal signals, bound into the RTL. Netlists do not keep
 // these names, so only make probes compiles this file with the bench.
 
-// Bank clock gate
+// Bank clock gate and RAM in reset
 module kf_bank_probe (
   input logic clk,
   input logic rst,
@@ -27,6 +27,16 @@ module kf_bank_probe (
     end
   end
 
+  // The RAM is idle in every cycle that follows a reset edge, because its
+  // address registers hold whatever they had before the reset
+  logic reset_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_before && (read_valid || write_valid))
+      $error("PROBE FAIL %m: bank RAM read %0d, write %0d in the cycle after a reset edge", read_valid, write_valid);
+    reset_before <= rst;
+  end
+
 endmodule
 
 // Accumulator partition: bank clock enables and the empty flag
@@ -46,6 +56,9 @@ module kf_accum_probe (
   input logic result_valid,
   input logic inner_holding,
   input logic outer_holding,
+  input logic bc_inner_valid,
+  input logic bc_outer_valid,
+  input logic bc_last,
   input logic accum_empty
 );
 
@@ -84,6 +97,16 @@ module kf_accum_probe (
 
     busy_before <= event_open | sequencer_active | result_valid | inner_holding | outer_holding;
     clear_history <= {clear_history[3:0], clearing | rst};
+  end
+
+  // A stub or event end at the partition's inputs clears the empty flag in
+  // the next cycle, also during the clear pass after reset
+  logic arrived_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (started && arrived_before && accum_empty)
+      $error("PROBE FAIL %m: accum_empty high in the cycle after a broadcast beat arrived");
+    arrived_before <= bc_inner_valid | bc_outer_valid | bc_last;
   end
 
 endmodule
@@ -226,6 +249,9 @@ bind kf_accum kf_accum_probe u_probe (
   .result_valid(result_valid),
   .inner_holding(inner_holding),
   .outer_holding(outer_holding),
+  .bc_inner_valid(bc_inner_valid),
+  .bc_outer_valid(bc_outer_valid),
+  .bc_last(bc_last),
   .accum_empty(accum_empty)
 );
 
