@@ -1630,6 +1630,16 @@ module ankaa_kf_tb;
     end
   endtask
 
+  // Element by element, because simulators differ on queue equality
+  function automatic bit same_candidates(bit [95:0] first [$], bit [95:0] second [$]);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[i])
+      if (first[i] != second[i])
+        return 0;
+    return 1;
+  endfunction
+
   // One bound of one window, for a stub placed just outside it
   typedef struct {
     int column;
@@ -1725,7 +1735,7 @@ module ankaa_kf_tb;
         else
           open.window_low[tried[i].column][tried[i].layer - 1] = 4'h0;
         result = model.run(open, last_input);
-        if (result.candidates != last_result.candidates)
+        if (!same_candidates(result.candidates, last_result.candidates))
           decided++;
         else if (tried[i].layer <= STREAM_LAYERS)
           inner_bounds.push_back(tried[i]);
