@@ -514,14 +514,15 @@ revision the whole range is unmapped.
 
 The bench run ``+test=bend`` shows the filter. On the final revision it
 checks that unmapped addresses in the range (0x500, 0x418, 0x41C, 0xBFC) are
-refused, reads windows back, writes random windows for 24 column and layer
-pairs, and sends four events whose candidates must equal the reference
-model's with those windows. It fails unless the windows change the
-candidates of at least one event against the same events with every window
-open. On the base revision the same run checks that window addresses are
-refused and change nothing. Both revisions passed it with seeds 1 to 3, and
-in the final one the windows changed the candidates of all four events
-(run H01).
+refused, writes all 192 windows with both bounds off their reset values and
+reads every one back. It then sends events of kinks in which one stub of
+each track lies one bend step below the lower or above the upper bound of
+its column's window, and their candidates must equal the reference model's.
+It fails unless each of the 384 bounds changes the candidates of some event
+against the same event with that bound open. On the base revision the same
+run checks that window addresses are refused and change nothing. Both
+revisions passed it with seeds 1 to 4, and in the final one every bound
+decided a candidate within 24 to 30 events (run B03).
 
 SRAM and wrappers
 -----------------
