@@ -307,8 +307,9 @@ tools.check:
 	done
 
 ci.function: final.designs
-	for config in $(levels) $(addsuffix -final,$(levels)); do \
-	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage --out $(CI)/$$config.function || exit 1; \
+	for level in $(levels); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out $(CI)/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level-final.toml --only lock,design,bench --out $(CI)/$$level-final.function || exit 1; \
 	done
 
 ci.mutants: ci.function

@@ -15,7 +15,7 @@ ankaa_kf,synth_cells,35995
 ankaa_kf,timed_endpoints,51116
 ankaa_kf,wire_length_um,549596
 ankaa_kf-final,bench_event_cycles,648
-ankaa_kf-final,bench_latency_cycles,87
+ankaa_kf-final,bench_latency_cycles,158
 ankaa_kf-final,cell_area_um2,7677.93
 ankaa_kf-final,core_area_um2,84986.5
 ankaa_kf-final,die_area_um2,86306.1
@@ -30,19 +30,19 @@ ankaa_kf-final,synth_cells,36901
 ankaa_kf-final,timed_endpoints,51180
 ankaa_kf-final,wire_length_um,546053
 kf_accum,bench_event_cycles,648
-kf_accum,bench_latency_cycles,87
-kf_accum,cell_area_um2,4094.44
+kf_accum,bench_latency_cycles,158
+kf_accum,cell_area_um2,4275.48
 kf_accum,core_area_um2,10431.1
 kf_accum,die_area_um2,10947.1
 kf_accum,excepted_endpoints,0
 kf_accum,exceptions,2
-kf_accum,hold_slack_ns,0.011608
+kf_accum,hold_slack_ns,0.008229
 kf_accum,period_ns,0.693
-kf_accum,power_mw,163.386
-kf_accum,setup_slack_ns,0.035501
-kf_accum,synth_cells,20153
-kf_accum,timed_endpoints,21312
-kf_accum,wire_length_um,221476
+kf_accum,power_mw,163.496
+kf_accum,setup_slack_ns,0.007251
+kf_accum,synth_cells,21338
+kf_accum,timed_endpoints,21698
+kf_accum,wire_length_um,280548
 kf_accum-final,bench_event_cycles,648
 kf_accum-final,bench_latency_cycles,87
 kf_accum-final,cell_area_um2,4614.83
