@@ -245,7 +245,8 @@ total                                                 83
 ====================================================  ======  =========================================
 
 That was the plan's budget with 7 cycles (4.9 ns) of margin. The design as
-built uses 6 of them, and the bench measures 87 to 89 cycles (run B01):
+built uses 6 of them, and the bench measures 87 cycles for an event whose
+first inner peak checked has a match (runs B01 and B02):
 
 ============================================================  ======
 step added to the plan's table                                cycles
@@ -263,6 +264,17 @@ operation. Without contention means that the stub buffers are empty when
 ``stub_last`` arrives. That holds when the previous event ended at least 64
 cycles earlier. A full backlog of 64 entries can add up to 64 cycles, and we
 count that as contention.
+
+The table holds only when the first inner peak that the pairing checks has
+a match. Inner peaks are checked one a cycle, partition 0 first and each
+partition in scan order, so every inner peak without a match ahead of the
+first matched one adds a cycle, and so does every outer peak that a
+partition keeps in bin 63, since it holds back the outer list. With the
+caps of 16 inner and 8 outer peaks a partition, the worst legal event takes
+87 + 63 + 8 = 158 cycles, 68 over the budget. The block meets the 90-cycle
+budget only while at most three such peaks come first. The Ankaa-KF
+interface, section "Latency", gives the rule and the directed events that
+measure it (run B02).
 
 The block takes one event every 648 cycles. The banks are busy for at most
 512 votes plus 64 scan operations, 576 cycles, which leaves 72 cycles in every
