@@ -1749,6 +1749,66 @@ module ankaa_kf_tb;
       fail($sformatf("bench: %0d window bounds decided no candidate", total - decided));
   endtask
 
+  // A window that differs from its old value and from every other window of
+  // its partition in the same layer or local column. Lower bounds lie in 4 to
+  // 7 so that a stub one step below one also passes when bit 2 of the bound
+  // is lost.
+  function automatic void draw_window(Config next, int column, int layer_index);
+    int first = column - column % COLUMNS;
+    bit [3:0] old_low = next.window_low[column][layer_index];
+    bit [3:0] old_high = next.window_high[column][layer_index];
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      bit [3:0] low = 4'(random.range(4, 7));
+      bit [3:0] high = 4'(random.range(9, 14));
+      bit clash = low == old_low && high == old_high;
+      for (int c = first; c < first + COLUMNS; c++)
+        if (c != column && next.window_low[c][layer_index] == low && next.window_high[c][layer_index] == high)
+          clash = 1;
+      for (int l = 0; l < LAYERS; l++)
+        if (l != layer_index && next.window_low[column][l] == low && next.window_high[column][l] == high)
+          clash = 1;
+      if (!clash) begin
+        next.window_low[column][layer_index] = low;
+        next.window_high[column][layer_index] = high;
+        return;
+      end
+    end
+    fail($sformatf("bench: no distinct window for column %0d layer %0d", column, layer_index + 1));
+  endfunction
+
+  // A write that also lands in another window shows at a read-back only when
+  // it comes after that window's own write. The address-ordered pass leaves
+  // the last local column and the last layer of each partition without such a
+  // write, so new values go into layer 1 and then local column 0 from layer 6
+  // down, and those windows are read back with the last column and layer.
+  task automatic rewrite_windows();
+    Config next = cfg.copy();
+    bit [11:0] writes [$];
+    bit [11:0] reads [$];
+    for (int c = 0; c < ALL_COLUMNS; c++) begin
+      int local_column = c % COLUMNS;
+      if (local_column != 0)
+        writes.push_back(window_address(c, 1));
+    end
+    for (int c = 0; c < ALL_COLUMNS; c += COLUMNS)
+      for (int l = LAYERS; l >= 1; l--)
+        writes.push_back(window_address(c, l));
+    foreach (writes[w]) begin
+      int column;
+      int layer;
+      void'(Config::window_index(writes[w], column, layer));
+      draw_window(next, column, layer - 1);
+      write_register(writes[w], next.read(writes[w]));
+    end
+
+    for (int c = 0; c < ALL_COLUMNS; c++)
+      for (int l = 1; l <= LAYERS; l++)
+        if (c % COLUMNS == 0 || c % COLUMNS == COLUMNS - 1 || l == 1 || l == LAYERS)
+          reads.push_back(window_address(c, l));
+    foreach (reads[r])
+      check_register(reads[r]);
+  endtask
+
   // Bend windows, or their addresses refused in the base revision
   task automatic test_bend();
     Config next = base_config();
@@ -1780,14 +1840,12 @@ module ankaa_kf_tb;
       // other columns, which keeps chance peaks below the peak caps.
       next = cfg.copy();
       next.q_step = 40;
-      foreach (next.window_low[c, l]) begin
-        int low = random.range(1, 7);
-        next.window_low[c][l] = 4'(low);
-        next.window_high[c][l] = 4'(random.range(low + 2, 14));
-      end
+      foreach (next.window_low[c, l])
+        draw_window(next, c, l);
       configure(next);
       foreach (next.window_low[c, l])
         check_register(window_address(c, l + 1));
+      rewrite_windows();
       enable_block();
       send_window_events();
     end
