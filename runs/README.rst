@@ -5,7 +5,7 @@ One line a run that decided something. WNS and TNS are setup figures at the
 SS corner, after the stage named, with placement or global-route parasitics.
 Hold is with ideal clocks. Overflow is in global-route tracks. Area is the
 standard-cell area of the level itself, without macros or partitions. B01
-to B03 hold the bench figures.
+to B04 hold the bench figures.
 
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 run   level                       stage         WNS (ps)    TNS (ps)    hold (ps)  overflow   DRC    area um2   record
@@ -45,6 +45,7 @@ R14   ankaa_kf base, R11 layout   static IR     --          --          --      
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
+B04   ankaa_kf final RTL          bench         --          --          --         --         --     --         `B04 <B04-bench-windows.rst>`_
 ====  ==========================  ============  ==========  ==========  =========  =========  =====  =========  ==================================
 
 DRC is the router's count and stays empty until detailed routing. From R07
