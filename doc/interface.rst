@@ -514,15 +514,19 @@ revision the whole range is unmapped.
 
 The bench run ``+test=bend`` shows the filter. On the final revision it
 checks that unmapped addresses in the range (0x500, 0x418, 0x41C, 0xBFC) are
-refused, writes all 192 windows with both bounds off their reset values and
-reads every one back. It then sends events of kinks in which one stub of
-each track lies one bend step below the lower or above the upper bound of
-its column's window, and their candidates must equal the reference model's.
-It fails unless each of the 384 bounds changes the candidates of some event
-against the same event with that bound open. On the base revision the same
-run checks that window addresses are refused and change nothing. Both
-revisions passed it with seeds 1 to 4, and in the final one every bound
-decided a candidate within 24 to 30 events (run B03).
+refused and writes all 192 windows, with lower bounds from 4 to 7, upper
+bounds from 9 to 14, and no two windows equal in one layer or one local
+column of a partition. It reads every window back, writes new values into
+layer 1 and then local column 0 of each partition, and reads back those
+windows with the last local column and the last layer. A write that also
+lands in another window therefore shows at a read-back. It then sends
+events of kinks in which one stub of each track lies one bend step below
+the lower or above the upper bound of its column's window, and their
+candidates must equal the reference model's. It fails unless each of the
+384 bounds changes the candidates of some event against the same event with
+that bound open. On the base revision the same run checks that window
+addresses are refused and change nothing. With seed 1 every bound decided a
+candidate within 26 events (run B04).
 
 SRAM and wrappers
 -----------------
