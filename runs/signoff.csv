@@ -71,3 +71,17 @@ kf_pairing,setup_slack_ns,0.046873
 kf_pairing,synth_cells,36842
 kf_pairing,timed_endpoints,45658
 kf_pairing,wire_length_um,257826
+kf_pairing-final,bench_event_cycles,648
+kf_pairing-final,bench_latency_cycles,158
+kf_pairing-final,cell_area_um2,8436.41
+kf_pairing-final,core_area_um2,12875.3
+kf_pairing-final,die_area_um2,13420.9
+kf_pairing-final,excepted_endpoints,0
+kf_pairing-final,exceptions,2
+kf_pairing-final,hold_slack_ns,0.008133
+kf_pairing-final,period_ns,0.693
+kf_pairing-final,power_mw,4.8136
+kf_pairing-final,setup_slack_ns,0.046873
+kf_pairing-final,synth_cells,36842
+kf_pairing-final,timed_endpoints,45658
+kf_pairing-final,wire_length_um,257826
