@@ -297,8 +297,8 @@ SIGNOFF ?= signoff
 CI = $(BUILD)/ci
 levels = kf_accum kf_pairing ankaa_kf
 
-.PHONY: ci ci.function ci.mutants ci.flow ci.early ci.check tools.check
-ci: ci.function ci.mutants ci.early ci.check xcheck final.xcheck probes final.probes ci.layout
+.PHONY: ci ci.function ci.function.final ci.mutants ci.flow ci.early ci.check tools.check
+ci: ci.function ci.function.final ci.mutants ci.early ci.check xcheck final.xcheck probes final.probes ci.layout
 
 # The flow's tools must be on PATH before any stage starts
 tools.check:
@@ -306,9 +306,14 @@ tools.check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci.function: final.designs
+ci.function:
 	for level in $(levels); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out $(CI)/$$level.function || exit 1; \
+	done
+
+# The final revision's configurations, beside the base revision's mutants
+ci.function.final: final.designs
+	for level in $(levels); do \
 	  $(SIGNOFF) run signoff/$$level-final.toml --only lock,design,bench --out $(CI)/$$level-final.function || exit 1; \
 	done
 
