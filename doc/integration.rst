@@ -232,8 +232,9 @@ Hand-off views
 ``make handoff`` (base) and ``make final.handoff`` (final) write every level's
 GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
 mode to ``build/handoff/base`` or ``build/handoff/final``. The top's LEF,
-Liberty and SDC, and the partitions' LEF and SDC, are also copied into the
-repository's ``handoff`` folder, which lists the rest by checksum and
+Liberty and SDC, and the partitions' LEF and SDC, are copied into the
+repository's ``handoff`` folder by ``make handoff.publish`` (and
+``final.handoff.publish``), which lists the rest by checksum and
 describes how each view is made. The top's GDS holds the partitions, and its
 netlist refers to them by module name, so the partitions' views of the same
 revision go with it.
