@@ -41,7 +41,7 @@ R12   kf_accum base               sign-off      +7.3        0           +8.2    
 R12   kf_accum final              sign-off      +26.8       0           +9.1       --         0      4,615      `R12 <R12-base-step.rst>`_
 R12   kf_pairing final            sign-off      +46.9       0           +8.1       --         0      8,436      `R12 <R12-base-step.rst>`_
 R12   ankaa_kf final              sign-off      +3.4        0           +11.2      --         0      7,678      `R12 <R12-base-step.rst>`_
-R12   ankaa_kf base               sign-off      TOPB_WNS    TOPB_TNS    TOPB_HOLD  --         0      7,804      `R12 <R12-base-step.rst>`_
+R12   ankaa_kf base               sign-off      -2.3        -2.3        +11.3      --         0      7,804      `R12 <R12-base-step.rst>`_
 R13   kf_accum base, contexts     routed        +1.8        0           +8.5       --         --     --         `R13 <R13-extraction.rst>`_
 R13   kf_accum final, contexts    routed        +21.4       0           +9.6       --         --     --         `R13 <R13-extraction.rst>`_
 R13   kf_accum final of R11       routed        -17.7       -95.5       +9.9       --         --     --         `R13 <R13-extraction.rst>`_

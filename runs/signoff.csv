@@ -1,19 +1,19 @@
 name,figure,value
 ankaa_kf,bench_event_cycles,648
-ankaa_kf,bench_latency_cycles,87
-ankaa_kf,cell_area_um2,7740.33
+ankaa_kf,bench_latency_cycles,158
+ankaa_kf,cell_area_um2,7803.97
 ankaa_kf,core_area_um2,84986.5
 ankaa_kf,die_area_um2,86306.1
 ankaa_kf,excepted_endpoints,720
 ankaa_kf,exceptions,22
-ankaa_kf,hold_slack_ns,0.011329
+ankaa_kf,hold_slack_ns,0.011346
 ankaa_kf,max_delays_ns,0.693
 ankaa_kf,period_ns,0.693
-ankaa_kf,power_mw,688.888
-ankaa_kf,setup_slack_ns,0.008347
-ankaa_kf,synth_cells,35995
+ankaa_kf,power_mw,689.593
+ankaa_kf,setup_slack_ns,-0.002293
+ankaa_kf,synth_cells,36769
 ankaa_kf,timed_endpoints,51116
-ankaa_kf,wire_length_um,549596
+ankaa_kf,wire_length_um,549554
 ankaa_kf-final,bench_event_cycles,648
 ankaa_kf-final,bench_latency_cycles,158
 ankaa_kf-final,cell_area_um2,7677.93
