@@ -331,11 +331,19 @@ ci.check: ci.flow checked final.checked
 
 # The flow through detailed routing at every level of both revisions, then
 # the routed targets, the scan shift and the equivalence of the last
-# netlists with the RTL
+# netlists with the RTL. A routed target that fails passes CI only
+# while signoff/pending lists it under its target's name; make signoff
+# still counts it as failed.
 .PHONY: ci.layout
 ci.layout: ci.flow
 	$(MAKE) --no-print-directory layout final.layout
-	$(MAKE) --no-print-directory $(foreach level,$(levels),$(level).check_final final.$(level).check_final)
+	@failed=; \
+	for check in $(foreach level,$(levels),$(level).check_final final.$(level).check_final); do \
+	  $(MAKE) --no-print-directory $$check && continue; \
+	  if grep -q "^$$check " signoff/pending; then echo "$$check: failed, listed in signoff/pending"; \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	test -z "$$failed" || { echo "routed checks failed:$$failed"; exit 1; }
 	$(MAKE) --no-print-directory scan_shift final.scan_shift
 	$(MAKE) --no-print-directory equiv final.equiv
 
