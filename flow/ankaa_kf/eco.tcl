@@ -20,12 +20,37 @@ foreach bit {4 5} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
     -buffer_name eco_skew_response_$bit -net_name eco_skew_response_$bit
 }
+
+# 2. Useful skew the other way for the partitions' reset register, clocked
+# from the input of its leaf buffer (about 40 ps earlier at SS). Its path to
+# u_accum0/rst read +7.1 ps in the flow and -2.3 ps in sign-off (R12), 7.7 ps
+# of the gap on the launch clock's M6 and M7 trunk, where sign-off's
+# capacitance is higher; repair cannot shorten the clock. Its own input
+# from the core reset synchronizer has 300 ps of setup to spare. Hold on its
+# scan output path is repaired in step 3. Both nets are routed again.
+set reset_clock_pin [get_pins -of_objects [get_cells partition_reset*] -filter "name == CLK"]
+if {[llength $reset_clock_pin] != 1} {
+  error "eco: expected one clock pin of partition_reset, found [llength $reset_clock_pin]"
+}
+set leaf_net [get_nets -of_objects $reset_clock_pin]
+set leaf_buffer [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+set trunk_net [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction == input"]]
+disconnect_pin $leaf_net $reset_clock_pin
+connect_pin $trunk_net $reset_clock_pin
+set block [ord::get_db_block]
+foreach net [list $leaf_net $trunk_net] {
+  set wire [[$block findNet [get_full_name $net]] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
-# 2. Setup repair again on the routed top, now to a margin of 10 ps on
+# 3. Setup repair again on the routed top, now to a margin of 10 ps on
 # parasitics extracted for every net exactly, with hold to the level's
 # margin; the changed nets are routed incrementally. The top's cells take
 # 7,700 of the 27,800 um2 that the partitions leave free, so cell area is
