@@ -261,7 +261,11 @@ one inner peak without a match ahead                88
 
 The specification's limit of 90 cycles therefore holds only while U + L is
 at most 3. The worst legal case takes 158 cycles, 68 over the limit, and the
-block does not meet the limit for such events. The bench's isolated events
+block does not meet the limit for such events. Both rates are set by the
+architecture that the specification describes (one inner peak a cycle in the
+pairing, one peak a cycle on each peak port), so a pairing that checked more
+inner peaks a cycle would still take 95 cycles for eight outer peaks in
+bin 63. The bench's isolated events
 (two kinks and some noise at tolerance 31) took 87 cycles in the same run.
 
 Control and status
