@@ -65,33 +65,35 @@ phase relation, because the only crossing between them is the APB handshake
 inside the block.
 
 The block has its own clock trees, so the processor's tree ends at the
-``clk`` and ``pclk`` pins. The insertion delay from each pin to the block's
-registers is below (midpoint of early and late arrival, extracted parasitics,
-run H01 on the routed base top of R11). The Liberty views carry the tree as
-the clock tree path arcs of each clock pin, with the delay as a function of
-the slew at the pin. The processor's tree must balance it against the
-neighbours' registers.
+``clk`` and ``pclk`` pins. The insertion delay from each pin to the top's own
+registers is below (midpoint of early and late arrival, the flow's
+extraction, ``make clock_report`` and ``make final.clock_report`` on the
+layouts of run R15). The Liberty views carry the tree as the clock tree path
+arcs of each clock pin, with the delay as a function of the slew at the pin.
+The processor's tree must balance it against the neighbours' registers.
 
-=====  ======  ======================  =========  ========
-clock  corner  registers               mean (ps)  skew (ps)
-=====  ======  ======================  =========  ========
-clk    SS      406.8 to 460.0 ps       426.5      53.1
-clk    FF      241.6 to 281.0 ps       257.6      39.3
-pclk   SS      109.4 to 112.0 ps       110.6      2.6
-pclk   FF      63.1 to 64.6 ps         63.9       1.5
-=====  ======  ======================  =========  ========
+========  =====  ======  ===================  =========  =========
+revision  clock  corner  registers (ps)       mean (ps)  skew (ps)
+========  =====  ======  ===================  =========  =========
+base      clk    SS      360.4 to 428.9       396.6      68.5
+base      clk    FF      225.9 to 268.8       246.3      42.9
+base      pclk   SS      108.8 to 110.5       109.4      1.7
+base      pclk   FF      62.9 to 64.2         63.7       1.4
+final     clk    SS      353.2 to 431.7       395.3      78.6
+final     clk    FF      217.1 to 265.1       246.7      48.0
+final     pclk   SS      110.6 to 113.0       111.7      2.4
+final     pclk   FF      64.3 to 65.7         65.0       1.4
+========  =====  ======  ===================  =========  =========
 
-The ``clk`` rows are the top's own registers. Two read-data registers of the
-register file are clocked late on purpose (459.2 and 460.0 ps at SS, run
-R11), and without them the top spans 406.8 to 442.6 ps. The partitions'
-registers stand at 396 to 421 ps at SS (run R09). The port budgets in the
-specification, section "Targets", count from the mean arrival at the port
-registers, which the sign-off command holds within 30 ps of that mean.
-
-The final revision's top has a clock tree of its own. On its layout before
-commit a9337ac, ``clk`` reached the top's registers at 354.9 to 401.3 ps at
-SS and ``pclk`` at 119.7 to 122.4 ps (run H01). Its figures must be read
-again from its routed layout with ``make final.clock_report``.
+Three ``clk`` registers stand off the tree's balance on purpose. The
+partitions' reset register ``partition_reset`` is clocked from the input of
+its leaf buffer (360.4 ps base, 353.2 ps final, at SS), and two read-data
+registers of the register file have a clock buffer of their own (422.3 and
+428.9 ps base, 425.9 and 431.7 ps final). Without those three the top's
+registers span 384.5 to 411.7 ps (base) and 374.3 to 410.9 ps (final) at SS.
+The port budgets in the specification, section "Targets", count from the mean
+arrival at the port registers, which the sign-off command holds within 30 ps
+of that mean.
 
 During scan shift both clocks run at 200 MHz. They must then be driven as one
 clock, in phase, because the top's own chain segments hold flops of both

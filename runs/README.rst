@@ -47,6 +47,10 @@ R13   kf_accum final, contexts    routed        +21.4       0           +9.6    
 R13   kf_accum final of R11       routed        -17.7       -95.5       +9.9       --         --     --         `R13 <R13-extraction.rst>`_
 R13   all levels, extraction      routed        see R13     --          --         --         --     --         `R13 <R13-extraction.rst>`_
 R14   ankaa_kf base, R11 layout   static IR     --          --          --         --         --     --         `R14 <R14-ir-drop.rst>`_
+R15   ankaa_kf base               sign-off      +11.2       0           +11.3      --         0      7,811      `R15 <R15-reset-skew.rst>`_
+R15   ankaa_kf final              slack only    +3.4        0           +11.2      --         --     7,678      `R15 <R15-reset-skew.rst>`_
+R15   partitions, release         sign-off      --          --          --         --         0      --         `R15 <R15-reset-skew.rst>`_
+R15   all levels, new machine     rebuild       --          --          --         --         0      --         `R15 <R15-reset-skew.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_

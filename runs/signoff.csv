@@ -1,7 +1,7 @@
 name,figure,value
 ankaa_kf,bench_event_cycles,648
 ankaa_kf,bench_latency_cycles,158
-ankaa_kf,cell_area_um2,7803.97
+ankaa_kf,cell_area_um2,7810.97
 ankaa_kf,core_area_um2,84986.5
 ankaa_kf,die_area_um2,86306.1
 ankaa_kf,excepted_endpoints,720
@@ -9,11 +9,11 @@ ankaa_kf,exceptions,22
 ankaa_kf,hold_slack_ns,0.011346
 ankaa_kf,max_delays_ns,0.693
 ankaa_kf,period_ns,0.693
-ankaa_kf,power_mw,689.593
-ankaa_kf,setup_slack_ns,-0.002293
+ankaa_kf,power_mw,689.602
+ankaa_kf,setup_slack_ns,0.011249
 ankaa_kf,synth_cells,36769
 ankaa_kf,timed_endpoints,51116
-ankaa_kf,wire_length_um,549554
+ankaa_kf,wire_length_um,549640
 ankaa_kf-final,bench_event_cycles,648
 ankaa_kf-final,bench_latency_cycles,158
 ankaa_kf-final,cell_area_um2,7677.93
@@ -44,7 +44,7 @@ kf_accum,synth_cells,21338
 kf_accum,timed_endpoints,21698
 kf_accum,wire_length_um,280548
 kf_accum-final,bench_event_cycles,648
-kf_accum-final,bench_latency_cycles,87
+kf_accum-final,bench_latency_cycles,158
 kf_accum-final,cell_area_um2,4614.83
 kf_accum-final,core_area_um2,10431.1
 kf_accum-final,die_area_um2,10947.1
@@ -58,7 +58,7 @@ kf_accum-final,synth_cells,22942
 kf_accum-final,timed_endpoints,23396
 kf_accum-final,wire_length_um,239490
 kf_pairing,bench_event_cycles,648
-kf_pairing,bench_latency_cycles,87
+kf_pairing,bench_latency_cycles,158
 kf_pairing,cell_area_um2,8436.41
 kf_pairing,core_area_um2,12875.3
 kf_pairing,die_area_um2,13420.9
