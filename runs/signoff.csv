@@ -16,7 +16,7 @@ ankaa_kf,timed_endpoints,51116
 ankaa_kf,wire_length_um,549640
 ankaa_kf-final,bench_event_cycles,648
 ankaa_kf-final,bench_latency_cycles,158
-ankaa_kf-final,cell_area_um2,7677.93
+ankaa_kf-final,cell_area_um2,7678
 ankaa_kf-final,core_area_um2,84986.5
 ankaa_kf-final,die_area_um2,86306.1
 ankaa_kf-final,excepted_endpoints,720
@@ -24,11 +24,11 @@ ankaa_kf-final,exceptions,22
 ankaa_kf-final,hold_slack_ns,0.011154
 ankaa_kf-final,max_delays_ns,0.693
 ankaa_kf-final,period_ns,0.693
-ankaa_kf-final,power_mw,691.168
-ankaa_kf-final,setup_slack_ns,0.003406
+ankaa_kf-final,power_mw,691.169
+ankaa_kf-final,setup_slack_ns,0.003403
 ankaa_kf-final,synth_cells,36901
 ankaa_kf-final,timed_endpoints,51180
-ankaa_kf-final,wire_length_um,546053
+ankaa_kf-final,wire_length_um,546064
 kf_accum,bench_event_cycles,648
 kf_accum,bench_latency_cycles,158
 kf_accum,cell_area_um2,4275.48
