@@ -161,8 +161,10 @@ Each side has a budget of 347 ps outside the block. On the input side it
 runs from the readout block's clock edge to our ``daq_in`` pins, and on the
 output side from our ``daq_out`` pins to the serializer's capturing edge,
 its setup included. That leaves 325 ps inside the block on each side after
-the 21 ps setup uncertainty. The input side is the top's tightest path at
-sign-off (``daq_in[264]`` into its first stage, +8.3 ps at SS, run R11).
+the 21 ps setup uncertainty. Between the two stages the bus crosses the
+block in one cycle, and in the final revision that crossing is the top's
+worst setup path at sign-off (``u_daq.west_stage[15]`` to
+``u_daq.daq_out[15]``, +3.4 ps at SS, run R16).
 
 The two stages have no reset, so the bus carries data whenever ``clk`` runs,
 also while ``rst_n`` is held low. A reset that held the bus at zero would
@@ -205,18 +207,20 @@ its whole outline, so processor signals route around it.
 The static IR drop limit of 3% per rail is shared as 1.0% in each partition
 and 2.0% at the top, measured from our M9 pins. The drop of the processor's
 grid above them comes on top of it. At the workload the block draws
-688.9 mW at TT, counting 1.5 mW for each of the 64 SRAMs over their models'
-own power, and the top's drop is 1.39% on ``VDD`` and 1.96% on ``VSS`` of
-its 2.0% share (run R11). The SRAM model is typical-only, so these figures
-are estimates.
+689.6 mW (base, run R15) and 691.2 mW (final, run R16) at TT, counting
+1.5 mW for each of the 64 SRAMs over their models' own power. The top's
+drop, at ``u_accum3`` on both rails, is 1.39% on ``VDD`` and 1.96% on
+``VSS`` of its 2.0% share in the base revision, and 1.40% and 1.97% in the
+final one. The SRAM model is typical-only, so these figures are estimates.
 
 Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each
 chain runs through the top's own flops and then through ``u_accum0`` to
-``u_accum3`` and ``u_pairing``. The chains hold 42,035 flops in all in the
-base revision (run R09) and 43,731 in the final one (run R10). Chain 15
+``u_accum3`` and ``u_pairing``. The chains hold 42,415 flops in all in the
+base revision and 44,111 in the final one (``make scan_shift`` and
+``make final.scan_shift`` on the layouts of run R15). Chain 15
 passes from ``clk`` flops into the APB slave's ``pclk`` flops and back
 through two lockup latches.
 
@@ -246,30 +250,35 @@ the base revision's at every level. It checks the SRAM places and
 orientations in the accumulator, the partitions' places and orientations at
 the top, every power-grid shape by layer and the partitions' supply pins,
 and the sign-off command's frozen check covers the outline and the pins. On
-the base layouts of R10 and R11 against the final revision's layouts before
-commit a9337ac, every item was equal (run H01): 16 SRAMs, 5 partitions,
-45,902, 40,017 and 88,972 grid shapes in ``kf_accum``, ``kf_pairing`` and
-``ankaa_kf``, and 132 and 66 supply pin shapes in the two partitions.
+the layouts of run R15 (rebuilt bit for bit in run R16) every item was
+equal: 16 SRAMs, 5 partitions, 45,902, 40,017 and 88,972 grid shapes in
+``kf_accum``, ``kf_pairing`` and ``ankaa_kf``, and 132 and 66 supply pin
+shapes in the two partitions.
 
 Known limitations
 -----------------
 
-* The design is not signed off. The base revision has SIGNOFF PASS at every
-  level, and the final revision has no sign-off run yet.
-* The final revision's flat timing misses by -17.7 ps at SS inside
-  ``u_accum2`` on its layout before commit a9337ac. It is the one open row of
-  ``signoff/pending``.
+* The design is not signed off. Every partition of both revisions passes
+  the sign-off command, also with ``--release`` (run R16), and both tops
+  pass every check but the latency goal (base run R15, final run R16),
+  which signoff/pending lists.
 * Latency is counted from ``stub_last`` to the event's first candidate,
   without contention, which means that the stub buffers are empty when
-  ``stub_last`` arrives. The bench measures 87 to 89 cycles against the
-  limit of 90 (run B01). A backlog in the buffers can add up to 64 cycles,
-  and that counts as contention.
+  ``stub_last`` arrives. Isolated events take 87 cycles against the limit
+  of 90, but the pairing checks one inner peak a cycle, so each inner peak
+  without a match ahead of the first matched one, and each outer peak kept
+  in the last bin, adds a cycle. The bench's directed events take up to 158
+  cycles (run B02). A backlog in the stub buffers can add up to 64 cycles
+  more, and that counts as contention.
 * Each bank word keeps the first two stub IDs of every layer, but peaks and
   candidates carry only the first. The second is stored and never read.
-* The flow's extraction reads the top's long partition-output wires about
-  7 ps faster than the sign-off command's. The top keeps a 10 ps setup margin
-  for it (run R11).
-* The top's ``VSS`` drop leaves 0.04 points of its 2.0% share.
+* The final revision's setup margin at the top is +3.4 ps, on the bus
+  crossing between the two readout stages (run R16).
+* The flow's extraction reads the top's long partition-output wires up to
+  7 ps faster than the sign-off command's (run R13). The top keeps a 10 ps
+  setup margin for it.
+* The top's ``VSS`` drop leaves 0.03 points of its 2.0% share in the final
+  revision.
 * ASAP7's extraction rules have a single RC corner, so the SPEF files of the
   three corners hold the same parasitics.
 * The SRAM model is typical-only and has no layout. Every figure that rests
