@@ -629,8 +629,10 @@ extraction_table: | $(platform_copies)
 # Sign-off
 # Every level of both revisions to GDS, the sign-off command on each, one at
 # a time and partitions first, then the project's own scripts. Every step
-# runs, and the target fails if any of them failed. The final revision's
-# configurations read their design files from the patched copy of the RTL.
+# runs, and the target fails if any of them failed. A level counts only with
+# SIGNOFF PASS in its report, since an OPEN run also exits 0. The final
+# revision's configurations read their design files from the patched copy of
+# the RTL.
 
 .PHONY: signoff final.signoff layout final.layout final.designs
 layout: $(foreach level,$(levels),$(BUILD)/$(level)/6_final.odb)
@@ -651,7 +653,10 @@ $(FINAL)/designs/%.json: designs/%.json $(FINAL)/src/.patched
 define signoff_run
 	@failed=; \
 	for level in $(levels); do \
-	  $(SIGNOFF) run signoff/$$level$(1).toml --out $(BUILD)/signoff/$$level$(1) || failed="$$failed $$level$(1)"; \
+	  $(SIGNOFF) run signoff/$$level$(1).toml --out $(BUILD)/signoff/$$level$(1); \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD)/signoff/$$level$(1)/report.json 2>/dev/null); \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$level$(1)($${verdict:-no verdict})"; \
 	done; \
 	for check in xcheck probes scan_shift equiv flat_timing context_timing clock_report $(foreach level,$(levels),$(level).check_final); do \
 	  $(MAKE) --no-print-directory $(2)$$check || failed="$$failed $(2)$$check"; \
@@ -659,7 +664,7 @@ define signoff_run
 	for check in $(3); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "sign-off passed at every level of the $(if $(2),final,base) revision"
 endef
 
@@ -667,7 +672,7 @@ signoff: layout final.layout final.designs handoff final.handoff
 	@failed=; \
 	$(MAKE) --no-print-directory base.signoff || failed="$$failed base"; \
 	$(MAKE) --no-print-directory final.signoff || failed="$$failed final"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "sign-off passed at every level of both revisions"
 
 .PHONY: base.signoff
