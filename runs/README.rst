@@ -51,6 +51,9 @@ R15   ankaa_kf base               sign-off      +11.2       0           +11.3   
 R15   ankaa_kf final              slack only    +3.4        0           +11.2      --         --     7,678      `R15 <R15-reset-skew.rst>`_
 R15   partitions, release         sign-off      --          --          --         --         0      --         `R15 <R15-reset-skew.rst>`_
 R15   all levels, new machine     rebuild       --          --          --         --         0      --         `R15 <R15-reset-skew.rst>`_
+R16   partitions, both revisions  release       --          --          --         --         0      --         `R16 <R16-release.rst>`_
+R16   ankaa_kf final              sign-off      +3.4        0           +11.2      --         0      7,678      `R16 <R16-release.rst>`_
+R16   ankaa_kf, both revisions    release       --          --          --         --         0      --         `R16 <R16-release.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
