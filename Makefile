@@ -58,6 +58,18 @@ $(OBJECTS_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	gunzip -c $< > $@.part
 	mv $@.part $@
 
+# Extraction rules of the routing, ECO and final stages: the platform's, with
+# each layer's capacitance scaled to the sign-off extraction's, as fitted per
+# micron of wire over the routed nets of every level (runs/R13-extraction.rst).
+# Resistance agrees within 0.1% a micron and keeps its values.
+RC_SCALE = M2=0.82 M3=0.94 M4=0.95 M5=0.95 M6=1.04 M7=1.06
+export EXTRACTION_RULES = $(OBJECTS_DIR)/rcx_patterns.scaled.rules
+
+$(EXTRACTION_RULES): $(PLATFORM_DIR)/rcx_patterns.rules flow/scale_rules.py Makefile
+	@mkdir -p $(dir $@)
+	python3 flow/scale_rules.py $< $@.part $(RC_SCALE)
+	mv $@.part $@
+
 # ---------------------------------------------------------------------------
 # Final revision sources
 # The bend filter is applied as a patch to a copy of the RTL.
@@ -162,8 +174,8 @@ $(3)/$(2)/5_cts.odb: $(3)/$(2)/5_cts.stamp | $(3)/$(2)/3_place.odb
 	$$(call pnr_run,$(3)/$(2)/logs/5_cts.log,flow/stages/cts.tcl,$(ROUTE_THREADS))
 
 # Routing, with repair on extracted parasitics
-$(3)/$(2)/6_route.stamp: FORCE $(3)/$(2)/5_cts.stamp
-	$$(call stamp,$$@,$(3)/$(2)/5_cts.stamp flow/stages/route.tcl flow/common.tcl \
+$(3)/$(2)/6_route.stamp: FORCE $(3)/$(2)/5_cts.stamp $(EXTRACTION_RULES)
+	$$(call stamp,$$@,$(3)/$(2)/5_cts.stamp flow/stages/route.tcl flow/common.tcl $(EXTRACTION_RULES) \
 	  flow/$(2)/setup.tcl flow/$(2)/clock.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc \
 	  $(pnr_inputs),$(ROUTE_THREADS))
 
@@ -173,8 +185,8 @@ $(3)/$(2)/6_route.odb: $(3)/$(2)/6_route.stamp | $(3)/$(2)/5_cts.odb
 
 # ECO on the routed database: the level's edits in flow/LEVEL/eco.tcl, if
 # it has any
-$(3)/$(2)/6_eco.stamp: FORCE $(3)/$(2)/6_route.stamp
-	$$(call stamp,$$@,$(3)/$(2)/6_route.stamp flow/stages/eco.tcl flow/common.tcl \
+$(3)/$(2)/6_eco.stamp: FORCE $(3)/$(2)/6_route.stamp $(EXTRACTION_RULES)
+	$$(call stamp,$$@,$(3)/$(2)/6_route.stamp flow/stages/eco.tcl flow/common.tcl $(EXTRACTION_RULES) \
 	  flow/$(2)/setup.tcl flow/$(2)/clock.tcl $(wildcard flow/$(2)/eco.tcl) \
 	  constraints/$(2).func.sdc $(pnr_inputs),$(ROUTE_THREADS))
 
@@ -183,8 +195,8 @@ $(3)/$(2)/6_eco.odb: $(3)/$(2)/6_eco.stamp | $(3)/$(2)/6_route.odb
 	$$(call pnr_run,$(3)/$(2)/logs/6_eco.log,flow/stages/eco.tcl,$(ROUTE_THREADS))
 
 # Final database, netlist, parasitics and GDS, with the partitions' GDS
-$(3)/$(2)/6_final.stamp: FORCE $(3)/$(2)/6_eco.stamp $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp)
-	$$(call stamp,$$@,$(3)/$(2)/6_eco.stamp flow/stages/final.tcl flow/common.tcl flow/report.tcl \
+$(3)/$(2)/6_final.stamp: FORCE $(3)/$(2)/6_eco.stamp $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp) $(EXTRACTION_RULES)
+	$$(call stamp,$$@,$(3)/$(2)/6_eco.stamp flow/stages/final.tcl flow/common.tcl flow/report.tcl $(EXTRACTION_RULES) \
 	  $(foreach block,$(blocks_$(2)),$(3)/$(block)/6_final.stamp) $(pnr_inputs),$(ROUTE_THREADS))
 
 $(3)/$(2)/6_final.odb: $(3)/$(2)/6_final.stamp | $(3)/$(2)/6_eco.odb \

@@ -31,14 +31,16 @@ foreach level {kf_accum kf_pairing ankaa_kf} {
 }
 link_design -hier ankaa_kf
 
-set ::clock_tree_built 1
-read_sdc constraints/ankaa_kf.$mode.sdc
-set_propagated_clock [all_clocks]
-
 read_spef $revision/ankaa_kf/6_final.spef
 foreach {instance level} $partitions {
   read_spef -path $instance $revision/$level/6_final.spef
 }
+
+# Constraints after the parasitics, as in sign-off, for the mean clock
+# arrival of the port budgets
+set ::clock_tree_built 1
+read_sdc constraints/ankaa_kf.$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Worst setup and hold, the worst paths of each, and a verdict line
 set report $reports/flat_${mode}_$corner.rpt

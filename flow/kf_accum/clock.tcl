@@ -15,6 +15,9 @@ set clock_max_skew 20
 # Hold is repaired at the fast corner to this margin, for the few
 # picoseconds that flat timing reads worse than the level alone.
 set hold_margin 8
-# Setup is repaired to this margin, since flat timing read a path inside
-# u_accum2 27 ps worse than the partition alone (runs/R09-own-checks.rst).
-set setup_margin 30
+# Setup is repaired to this margin while routing. It was 30 ps while flat
+# timing read a path inside u_accum2 27 ps worse than the partition alone
+# (runs/R09-own-checks.rst); since the RTL change of R12 the four part_id
+# contexts time alike, and the flow's extraction reads within 1 ps of
+# sign-off's (R13), so the extra repair only cost area.
+set setup_margin 10

@@ -12,7 +12,5 @@ set clock_max_skew 20
 # Hold is repaired at the fast corner to this margin, for the few
 # picoseconds that flat timing reads worse than the level alone.
 set hold_margin 8
-# Setup is repaired to this margin, as in the accumulator, since flat timing
-# read a path inside an accumulator 27 ps worse than the partition alone
-# (runs/R09-own-checks.rst).
-set setup_margin 30
+# Setup is repaired to this margin while routing, as in the accumulator.
+set setup_margin 10

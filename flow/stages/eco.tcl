@@ -5,10 +5,14 @@
 set input $::env(RESULTS_DIR)/6_route.odb
 source flow/common.tcl
 source flow/$design/clock.tcl
+set rules $::env(EXTRACTION_RULES)
+
+# Constraints on the extracted wires, for the mean clock arrival of the port
+# budgets
+extract_parasitics -ext_model_file $rules
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set rules $platform/rcx_patterns.rules
 # The routing layers and the share held back for the detailed router, as in
 # the routing stage, for the incremental routes of the edits
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

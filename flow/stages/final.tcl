@@ -17,14 +17,17 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
-set rules $platform/rcx_patterns.rules
+set rules $::env(EXTRACTION_RULES)
 extract_parasitics -ext_model_file $rules
 write_spef $results/6_final.spef
 
 # The report reads the written parasitics back, as the top and the flat
 # timing do, since the session's own extraction read hold 30 to 50 ps worse
-# than the same SPEF read back.
+# than the same SPEF read back. The constraints follow the parasitics, as in
+# sign-off, for the mean clock arrival of the port budgets.
 read_spef $results/6_final.spef
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 set stage 6_final
 set timed 1
 source flow/report.tcl

@@ -7,7 +7,7 @@ source flow/$design/clock.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set rules $platform/rcx_patterns.rules
+set rules $::env(EXTRACTION_RULES)
 
 # A quarter of every layer is held back for the detailed router.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -26,6 +26,14 @@ check_placement
 global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+
+# The constraints are read again on the routed wires, since the port budgets
+# count from the mean clock arrival that the SDC computes when it is read.
+# Read on the estimates of placement, the top's input budgets came out about
+# 13 ps optimistic against sign-off (runs/R13-extraction.rst).
+extract_parasitics -ext_model_file $rules
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 finish_routing $rules $setup_margin $hold_margin
 
 write_db $results/6_route.odb

@@ -4,6 +4,9 @@
 
 set input $::env(RESULTS_DIR)/6_final.odb
 source flow/common.tcl
+
+# Constraints after the parasitics, as in sign-off
+read_spef $results/6_final.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -15,7 +18,6 @@ set_drive 0 [get_ports clk]
 set views $results/views
 file mkdir $views
 
-read_spef $results/6_final.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib.part
 file rename -force $views/${design}_$corner.lib.part $views/${design}_$corner.lib
 
