@@ -47,3 +47,15 @@ proc eco_routed_timing {rules setup_margin hold_margin area_per_period} {
   set faults [check_wiring]
   puts "wiring faults: $faults"
 }
+
+# Slew and load repair on a routed database under the constraints in force,
+# keeping margin percent of each slew limit, with no setup or hold work; the
+# changed nets are routed again and checked
+proc eco_routed_limits {rules margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules -exact] \
+    -skip_hold -design_args [list -case_ports -slew_margin $margin]
+  set left [finish_route]
+  puts "router markers left: $left"
+  set faults [check_wiring]
+  puts "wiring faults: $faults"
+}
