@@ -11,3 +11,15 @@
 # read more slack than sign-off's on the partition's worst paths
 # (runs/R13-extraction.rst).
 eco_routed_timing $rules 1 $hold_margin 10
+
+# The scan enable tree is judged for slew on the routed wires with scan_en
+# free, which the function constraints hold at 0, so the repair above leaves
+# it alone. After the routing margin fell to 10 ps, one leaf net of 33 loads
+# reached g_column[0].u_outer_bank.peak at 333 ps against the 320 ps limit
+# (run R17). Its leaves are repaired here under the shift constraints.
+read_sdc [string map {.func.sdc .shift.sdc} $sdc]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+eco_routed_limits $rules 10
+read_sdc $sdc
+set_propagated_clock [all_clocks]
