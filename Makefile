@@ -615,6 +615,28 @@ EXTRACTION_FLOW ?= 6_final.spef
 EXTRACTION_OTHER ?= signoff
 .PHONY: extraction_table
 
+# The folder filled from a routed revision and the sign-off runs of its
+# levels: EXTRACTION_REVISION is build or build/final, EXTRACTION_RUNS the
+# configuration suffix of its runs (empty or -final)
+EXTRACTION_REVISION ?= $(BUILD)
+EXTRACTION_RUNS ?=
+.PHONY: extraction_data
+extraction_data:
+	@for level in $(levels); do \
+	  from=$(EXTRACTION_REVISION)/$$level; run=$(BUILD)/signoff/$$level$(EXTRACTION_RUNS)/parasitics; \
+	  for file in $$from/6_final.odb $$from/6_final.spef $$run/SS.spef $$run/FF.spef; do \
+	    test -f $$file || { echo "extraction_data: missing $$file"; exit 1; }; \
+	  done; \
+	  mkdir -p $(EXTRACTION_DATA)/$$level; \
+	  ln -sfn $(abspath $(EXTRACTION_REVISION))/$$level/6_final.odb $(EXTRACTION_DATA)/$$level/6_final.odb; \
+	  ln -sfn $(abspath $(EXTRACTION_REVISION))/$$level/6_final.spef $(EXTRACTION_DATA)/$$level/6_final.spef; \
+	  ln -sfn $(abspath $(EXTRACTION_REVISION))/$$level/views $(EXTRACTION_DATA)/$$level/views; \
+	  for corner in SS FF; do \
+	    ln -sfn $(abspath $(BUILD))/signoff/$$level$(EXTRACTION_RUNS)/parasitics/$$corner.spef \
+	      $(EXTRACTION_DATA)/$$level/$(EXTRACTION_OTHER)_$$corner.spef; \
+	  done; \
+	done; echo "extraction data in $(EXTRACTION_DATA)"
+
 # $(call extraction_session,level,corner,parasitics,table[,paths to time again])
 extraction_session = PARASITICS=$(3) PATHS_OUT=$(4) $(if $(5),PATHS_IN=$(5)) \
   RESULTS_DIR=$(EXTRACTION_DATA)/$(1) CORNER=$(2) DESIGN_NAME=$(1) \
