@@ -52,10 +52,11 @@ detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
 # 3. Setup repair again on the routed top, on parasitics extracted for every
 # net exactly, with hold to the level's margin; the changed nets are routed
-# incrementally. The setup margin of 7 ps is the most by which the flow's
-# scaled extraction read more slack than sign-off's at the top
-# (u_accum0/cfg_rdata[5], whose long segment sign-off lumps at its far end;
-# runs/R13-extraction.rst). The top's cells take
+# incrementally. The setup margin of 13 ps is the most by which the flow's
+# scaled extraction read more slack than sign-off's at the top, on the long
+# wires of the broadcast and the readout bus, whose segments sign-off lumps
+# at their far ends (runs/R17-extraction-scale.rst). At 7 ps, the figure of
+# R13's fewer paths, the final top missed by 1.7 ps on daq_out[151]. The top's cells take
 # 7,700 of the 27,800 um2 that the partitions leave free, so cell area is
 # priced low (20 % of area for 1 % of the period).
-eco_routed_timing $rules 7 $hold_margin 20
+eco_routed_timing $rules 13 $hold_margin 20
