@@ -54,6 +54,14 @@ R15   all levels, new machine     rebuild       --          --          --      
 R16   partitions, both revisions  release       --          --          --         --         0      --         `R16 <R16-release.rst>`_
 R16   ankaa_kf final              sign-off      +3.4        0           +11.2      --         0      7,678      `R16 <R16-release.rst>`_
 R16   ankaa_kf, both revisions    release       --          --          --         --         0      --         `R16 <R16-release.rst>`_
+R17   kf_accum base, first run    sign-off      --          --          --         --         0      4,220      `R17 <R17-extraction-scale.rst>`_
+R17   kf_accum base               sign-off      +1.8        0           +8.6       --         0      4,220      `R17 <R17-extraction-scale.rst>`_
+R17   kf_accum final              sign-off      +21.1       0           +9.1       --         0      4,598      `R17 <R17-extraction-scale.rst>`_
+R17   kf_pairing, both revisions  sign-off      +22.7       0           +9.7       --         0      8,319      `R17 <R17-extraction-scale.rst>`_
+R17   ankaa_kf base, 7 ps ECO     sign-off      +2.3        0           +11.8      --         0      7,711      `R17 <R17-extraction-scale.rst>`_
+R17   ankaa_kf final, 7 ps ECO    sign-off      -1.7        -1.7        --         --         --     --         `R17 <R17-extraction-scale.rst>`_
+R17   ankaa_kf base               sign-off      +3.4        0           +11.5      --         0      7,711      `R17 <R17-extraction-scale.rst>`_
+R17   ankaa_kf final              sign-off      +8.4        0           +8.8       --         0      7,709      `R17 <R17-extraction-scale.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
@@ -67,4 +75,5 @@ The R03 top rows ran on the RTL of commit 32d5b24, before the top's timing
 changes. R14 splits the top's static IR drop of R11 (1.39% VDD, 1.96% VSS, both
 at ``u_accum3``) by layer and cause. The R13 accumulator rows give the
 worst of the four ``part_id`` contexts on the flow's own SPEF, the final one
-of R11 in context 2.
+of R11 in context 2. The first R17 run of the base accumulator failed one
+slew item and the first of the final top failed setup (R17 gives both).
