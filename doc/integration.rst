@@ -68,29 +68,29 @@ The block has its own clock trees, so the processor's tree ends at the
 ``clk`` and ``pclk`` pins. The insertion delay from each pin to the top's own
 registers is below (midpoint of early and late arrival, the flow's
 extraction, ``make clock_report`` and ``make final.clock_report`` on the
-layouts of run R15). The Liberty views carry the tree as the clock tree path
+layouts of run R17). The Liberty views carry the tree as the clock tree path
 arcs of each clock pin, with the delay as a function of the slew at the pin.
 The processor's tree must balance it against the neighbours' registers.
 
 ========  =====  ======  ===================  =========  =========
 revision  clock  corner  registers (ps)       mean (ps)  skew (ps)
 ========  =====  ======  ===================  =========  =========
-base      clk    SS      360.4 to 428.9       396.6      68.5
-base      clk    FF      225.9 to 268.8       246.3      42.9
-base      pclk   SS      108.8 to 110.5       109.4      1.7
-base      pclk   FF      62.9 to 64.2         63.7       1.4
-final     clk    SS      353.2 to 431.7       395.3      78.6
-final     clk    FF      217.1 to 265.1       246.7      48.0
-final     pclk   SS      110.6 to 113.0       111.7      2.4
-final     pclk   FF      64.3 to 65.7         65.0       1.4
+base      clk    SS      324.8 to 395.8       362.5      71.1
+base      clk    FF      194.9 to 239.8       227.4      44.9
+base      pclk   SS      122.5 to 123.7       123.2      1.1
+base      pclk   FF      70.4 to 72.2         71.5       1.8
+final     clk    SS      332.2 to 410.4       383.0      78.2
+final     clk    FF      204.5 to 268.5       240.3      64.0
+final     pclk   SS      103.0 to 105.1       104.1      2.0
+final     pclk   FF      59.3 to 61.5         60.2       2.2
 ========  =====  ======  ===================  =========  =========
 
-Three ``clk`` registers stand off the tree's balance on purpose. The
+Some ``clk`` registers stand off the tree's balance on purpose. The
 partitions' reset register ``partition_reset`` is clocked from the input of
-its leaf buffer (360.4 ps base, 353.2 ps final, at SS), and two read-data
-registers of the register file have a clock buffer of their own (422.3 and
-428.9 ps base, 425.9 and 431.7 ps final). Without those three the top's
-registers span 384.5 to 411.7 ps (base) and 374.3 to 410.9 ps (final) at SS.
+its leaf buffer, two read-data registers of the register file have a clock
+buffer of their own (both in flow/ankaa_kf/eco.tcl), and the routed repair
+may move the clocks of a few late registers.
+
 The port budgets in the specification, section "Targets", count from the mean
 arrival at the port registers, which the sign-off command holds within 30 ps
 of that mean.
@@ -163,8 +163,8 @@ output side from our ``daq_out`` pins to the serializer's capturing edge,
 its setup included. That leaves 325 ps inside the block on each side after
 the 21 ps setup uncertainty. Between the two stages the bus crosses the
 block in one cycle, and in the final revision that crossing is the top's
-worst setup path at sign-off (``u_daq.west_stage[15]`` to
-``u_daq.daq_out[15]``, +3.4 ps at SS, run R16).
+worst setup path at sign-off (``u_daq.west_stage[160]`` to
+``u_daq.daq_out[160]``, +8.4 ps at SS, run R17).
 
 The two stages have no reset, so the bus carries data whenever ``clk`` runs,
 also while ``rst_n`` is held low. A reset that held the bus at zero would
@@ -207,11 +207,10 @@ its whole outline, so processor signals route around it.
 The static IR drop limit of 3% per rail is shared as 1.0% in each partition
 and 2.0% at the top, measured from our M9 pins. The drop of the processor's
 grid above them comes on top of it. At the workload the block draws
-689.6 mW (base, run R15) and 691.2 mW (final, run R16) at TT, counting
-1.5 mW for each of the 64 SRAMs over their models' own power. The top's
-drop, at ``u_accum3`` on both rails, is 1.39% on ``VDD`` and 1.96% on
-``VSS`` of its 2.0% share in the base revision, and 1.40% and 1.97% in the
-final one. The SRAM model is typical-only, so these figures are estimates.
+689.3 mW (base) and 690.9 mW (final) at TT (run R17), counting 1.5 mW
+for each of the 64 SRAMs over their models' own power. The top's ``VSS``
+drop is 1.96% of its 2.0% share in the base revision and 1.97% in the final
+one, at ``u_accum3``. Its ``VDD`` drop is 1.40% in both. The SRAM model is typical-only, so these figures are estimates.
 
 Scan
 ----
@@ -220,7 +219,7 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each
 chain runs through the top's own flops and then through ``u_accum0`` to
 ``u_accum3`` and ``u_pairing``. The chains hold 42,415 flops in all in the
 base revision and 44,111 in the final one (``make scan_shift`` and
-``make final.scan_shift`` on the layouts of run R15). Chain 15
+``make final.scan_shift`` on the layouts of run R17). Chain 15
 passes from ``clk`` flops into the APB slave's ``pclk`` flops and back
 through two lockup latches.
 
@@ -250,8 +249,7 @@ the base revision's at every level. It checks the SRAM places and
 orientations in the accumulator, the partitions' places and orientations at
 the top, every power-grid shape by layer and the partitions' supply pins,
 and the sign-off command's frozen check covers the outline and the pins. On
-the layouts of run R15 (rebuilt bit for bit in run R16) every item was
-equal: 16 SRAMs, 5 partitions, 45,902, 40,017 and 88,972 grid shapes in
+the layouts of run R17 every item was equal: 16 SRAMs, 5 partitions, 45,902, 40,017 and 88,972 grid shapes in
 ``kf_accum``, ``kf_pairing`` and ``ankaa_kf``, and 132 and 66 supply pin
 shapes in the two partitions.
 
@@ -259,9 +257,8 @@ Known limitations
 -----------------
 
 * The design is not signed off. Every partition of both revisions passes
-  the sign-off command, also with ``--release`` (run R16), and both tops
-  pass every check but the latency goal (base run R15, final run R16),
-  which signoff/pending lists.
+  the sign-off command (run R17), and both tops pass every check but the
+  latency goal, which signoff/pending lists (run R17).
 * Latency is counted from ``stub_last`` to the event's first candidate,
   without contention, which means that the stub buffers are empty when
   ``stub_last`` arrives. Isolated events take 87 cycles against the limit
@@ -272,11 +269,12 @@ Known limitations
   more, and that counts as contention.
 * Each bank word keeps the first two stub IDs of every layer, but peaks and
   candidates carry only the first. The second is stored and never read.
-* The final revision's setup margin at the top is +3.4 ps, on the bus
-  crossing between the two readout stages (run R16).
-* The flow's extraction reads the top's long partition-output wires up to
-  7 ps faster than the sign-off command's (run R13). The top keeps a 10 ps
-  setup margin for it.
+* Setup margins are thin: +1.8 ps inside the base accumulator and +3.4 ps
+  at the base top, on the broadcast into ``u_accum0`` (run R17).
+* The flow's extraction reads the top's long wires (the broadcast, the
+  readout bus crossing) up to 12.5 ps faster than the sign-off command's,
+  though its capacitance is scaled per layer to sign-off's (run R17). The
+  top's ECO keeps a 13 ps setup margin for it.
 * The top's ``VSS`` drop leaves 0.03 points of its 2.0% share in the final
   revision.
 * ASAP7's extraction rules have a single RC corner, so the SPEF files of the
