@@ -162,11 +162,29 @@ registers now stand 28.8 ps from their mean arrival, against 16.8 ps in
 R16 and the limit of 34.7 ps, because the routed repair moved the clocks of
 late readout registers. The VSS drop stays at 1.96% and 1.97% of the 2.0%
 share, at ``u_accum3`` as in R14. Flat timing (``make flat_timing``) reads
-+1.3 / +8.5 ps (base) and +8.4 / +8.8 ps (final) for func setup at SS and
++1.3 / +8.5 ps (base) and +10.0 / +8.8 ps (final) for func setup at SS and
 hold at FF, every ``part_id`` context of the base accumulator +1.3 / +8.5 ps
 and of the final one +19.2 / +8.8 ps, and ``make frozen_floorplan`` finds
 the same SRAM and partition places and grid shapes as in R16. Scan shift
 passes all 16 chains with 42,415 (base) and 44,111 (final) flops.
+
+``make signoff``
+----------------
+
+``make signoff`` then ran on the same build folder (commit f22c655, every
+layout up to date) in 92 min 14 s, one sign-off run at a time. Every
+partition of both revisions gave SIGNOFF PASS, both tops SIGNOFF OPEN on
+the latency goal, and the record check passed at every level, so the runs
+above repeat within 2%. The four-state check, the internal assertions, scan
+shift, equivalence, flat timing, the ``part_id`` contexts, the clock report
+and the frozen floorplan passed in both revisions. The routed floorplan
+check failed only on the final accumulator's listed utilization::
+
+  not signed off: ankaa_kf(OPEN)
+  not signed off: ankaa_kf-final(OPEN) final.kf_accum.check_final
+
+This is the first run of the target since commit 7f73a8e, which counts a
+level only at SIGNOFF PASS. It no longer reports an OPEN top as passed.
 
 What was not done
 -----------------
@@ -177,3 +195,5 @@ What was not done
   the flow's rules. The top's 13 ps margin stands in for them.
 * The partitions' hold margins stay at the level's 8 ps, above every hold
   gap of the table (3.9 ps at most).
+* The release runs (``--release``) were not repeated on the R17 layouts,
+  nor was ``make signoff`` run from a clean clone.
