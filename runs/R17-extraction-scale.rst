@@ -173,9 +173,8 @@ passes all 16 chains with 42,415 (base) and 44,111 (final) flops.
 
 ``make signoff`` then ran on the same build folder (design files of commit
 b357910, every layout up to date) in 92 min 14 s, one sign-off run at a
-time. Every
-partition of both revisions gave SIGNOFF PASS, both tops SIGNOFF OPEN on
-the latency goal, and the record check passed at every level, so the runs
+time. Every partition of both revisions gave SIGNOFF PASS, both tops
+SIGNOFF OPEN on the latency goal, and the record check passed at every level, so the runs
 above repeat within 2%. The four-state check, the internal assertions, scan
 shift, equivalence, flat timing, the ``part_id`` contexts, the clock report
 and the frozen floorplan passed in both revisions. The routed floorplan
