@@ -2,9 +2,14 @@
 # flow/ call these procedures, so that they keep to OpenROAD's commands.
 
 # Clock tree whose skew stays within max_skew (ps) rather than being spent on
-# timing
-proc build_clock_tree {root buffers max_skew} {
-  clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
+# timing. With pin_latencies set, latencies that the stage has set on clock
+# pins are built into the tree as skew and then removed.
+proc build_clock_tree {root buffers max_skew {pin_latencies 0}} {
+  set options {}
+  if {$pin_latencies} {
+    lappend options -latency_as_skew
+  }
+  clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew {*}$options
 }
 
 # Repair on extracted parasitics after detailed routing: setup and hold to
