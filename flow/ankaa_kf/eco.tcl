@@ -13,7 +13,7 @@
 # (about 15 ps at SS). The register is read only by the APB slave's prdata,
 # through a crossing bounded by set_max_delay -ignore_clock_latency, and by
 # its own enable, so the later clock costs no other setup path; hold on the
-# paths into it is repaired in step 2.
+# paths into it is repaired in step 4.
 global_route -start_incremental
 foreach bit {4 5} {
   set clock_pin [get_pins "u_regfile.response_data\[$bit\]\$_DFFE_PP_/CLK"]
@@ -27,7 +27,7 @@ foreach bit {4 5} {
 # of the gap on the launch clock's M6 and M7 trunk, where sign-off's
 # capacitance is higher; repair cannot shorten the clock. Its own input
 # from the core reset synchronizer has 300 ps of setup to spare. Hold on its
-# scan output path is repaired in step 3. Both nets are routed again.
+# scan output path is repaired in step 4. Both nets are routed again.
 set reset_clock_pin [get_pins -of_objects [get_cells partition_reset*] -filter "name == CLK"]
 if {[llength $reset_clock_pin] != 1} {
   error "eco: expected one clock pin of partition_reset, found [llength $reset_clock_pin]"
@@ -45,12 +45,58 @@ foreach net [list $leaf_net $trunk_net] {
   }
 }
 
+# 3. Hold buffers of the readout bus inputs, repaired again on the routed
+# tree. The clock tree stage put four to six hold buffers on each daq_in
+# bit against the tree's estimated arrivals. On the routed tree these paths
+# kept 28 to 43 ps of hold at FF, over the 8 ps margin, while setup at SS was
+# down to +0.7 ps in sign-off (run R18), and the routed repair takes no hold
+# buffer out. They are all taken out here, and step 4 pads each bit again to
+# the routed clock.
+set taken {}
+set rerouted {}
+foreach port [get_ports daq_in*] {
+  set chain {}
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $loads]
+    if {![string match hold* [get_full_name $cell]] && ![string match input* [get_full_name $cell]]} {
+      break
+    }
+    lappend chain $cell
+    lappend rerouted [get_full_name $net]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  lappend rerouted [get_full_name $net]
+  if {[llength $loads] != 1} {
+    error "eco: daq_in chain of [get_full_name $port] ends in [llength $loads] loads"
+  }
+  foreach cell $chain {
+    if {[string match hold* [get_full_name $cell]]} {
+      lappend taken $cell
+    }
+  }
+}
+puts "hold buffers taken out of daq_in: [llength $taken]"
+if {[llength $taken]} {
+  remove_buffers {*}[lmap cell $taken { get_full_name $cell }]
+}
+foreach name [lsort -unique $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
-# 3. Setup repair again on the routed top, on parasitics extracted for every
+# 4. Setup repair again on the routed top, on parasitics extracted for every
 # net exactly, with hold to the level's margin; the changed nets are routed
 # incrementally. The setup margin of 13 ps is the most by which the flow's
 # scaled extraction read more slack than sign-off's at the top, on the long

@@ -9,6 +9,14 @@ set_wire_rc -clock -layer M5
 # flops, and setup failed by 606 ps (runs/R07-clock-tree.rst).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# The SRAMs are clocked 40 ps ahead of the registers. Their write pins need
+# 50 ps of hold, more than a register's clock-to-output of about 37 ps at
+# the fast corner, so with a balanced tree every write-data bit took two or
+# three hold buffers, which also sat on the read-merge-write path. The lead
+# takes 40 ps from the short register-to-SRAM paths and gives it to the
+# SRAM read paths (runs/R18-sram-clock-lead.rst).
+set sram_clock_lead 40
+
 # The tree keeps its skew within this bound rather than spending it on
 # timing, since the port registers must stand within 30 ps of the mean.
 set clock_max_skew 20

@@ -9,7 +9,16 @@ source flow/$design/clock.tcl
 
 release_guides
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-build_clock_tree [lindex $clock_buffers end] $clock_buffers $clock_max_skew
+
+# SRAM clock pins ahead of the registers, where the level asks for it
+set lead_pins {}
+if {[info exists sram_clock_lead]} {
+  set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
+  set lead_pins [get_pins -of_objects $srams -filter "is_clock == 1"]
+  set_clock_latency -$sram_clock_lead $lead_pins
+  puts "SRAM clock pins $sram_clock_lead ps ahead: [llength $lead_pins]"
+}
+build_clock_tree [lindex $clock_buffers end] $clock_buffers $clock_max_skew [llength $lead_pins]
 
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
