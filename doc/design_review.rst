@@ -5,8 +5,8 @@ The plan was reviewed before design work, against the requirements alone. The
 review worked concrete cases through it (area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards) and kept only faults that it could show
-with a failing case. DR-1 to DR-12 come from that review, and DR-13 and DR-14
-from a second reading of the plan. Every fix below is part of the Ankaa-KF
+with a failing case. DR-1 to DR-12 come from that review, DR-13 and DR-14
+from a second reading of the plan, and DR-15 and DR-16 from integration. Every fix below is part of the Ankaa-KF
 specification and the Ankaa-KF interface. A later change to the architecture
 is reviewed in the same way and added here.
 
@@ -176,6 +176,27 @@ planned does not exist yet.
      - The clear pass holds no event, so a partition reports empty during it.
      - ``+test=core_reset`` writes THRESH in the first ``pclk`` cycle after
        the reset and expects it performed; it failed on the earlier RTL.
+   * - DR-16
+     - high
+     - Found at integration and reviewed again by a reader with no part in
+       the design. The 90-cycle latency holds only for an event whose first
+       inner peak checked has a match and whose outer peaks leave their
+       ports by the end of the scan. With 63 inner peaks without a match
+       ahead and 8 outer peaks of one partition in bin 63 the block takes
+       158 cycles, and 8 outer peaks in bin 62 alone take 94. When one
+       partition keeps its 16 inner peaks in bins 62 and 63 and only the last
+       matches, that peak cannot reach the pairing before about 92 cycles,
+       since each peak port carries one peak a cycle.
+     - None within the frozen floorplan. Two inner peaks checked a cycle
+       would fill the pairing's box to about 85% and still take about 110
+       cycles. Four a cycle, or an inner list with the outer peaks streamed
+       through it, need two to five times the box's free area. Checking
+       inner peaks against the outer list while it loads, a changed scan
+       order and six fewer pipeline stages fit, but leave the worst case at
+       150 cycles or more. The item stays listed in signoff/pending with
+       its figure.
+     - ``+test=latency``: five directed events, each checked against the rule
+       of the Ankaa-KF interface, section "Latency" (runs B02 and R18).
 
 The other testbench runs cover the latency figure (``+test=latency``), an APB
 reset alone (``+test=apb_reset``), the drop rules (``+test=overflow``), random

@@ -239,34 +239,41 @@ after the last scan step, and then checks one inner peak a cycle in port
 order (partition 0 first) and, within a partition, in scan order. So the
 first candidate comes from the first inner peak in that order that has a
 match, and every inner peak without a match checked ahead of it adds one
-cycle. A partition sends one outer beat a cycle, so outer peaks found at the
-end of the scan hold back the list as well, by one cycle for each outer peak
-in bin 63.
+cycle. A partition sends one outer beat a cycle, and the scan finds outer
+peaks faster than that in its last bins, so a partition whose port still
+holds outer peaks when its scan ends holds back its done beat, and the list,
+by one cycle for each of them.
 
 The latency is 87 + U + L cycles. U is the number of inner peaks without a
-match ahead of the first matched one, and L is the number of outer peaks
-that the partition with the most of them keeps in bin 63. The caps set both
+match ahead of the first matched one. L is the outer backlog, the most outer
+peaks that one partition's port still holds after its last scan step. For a
+partition with N(b) kept outer peaks in bins b to 63, that is the largest
+N(b) - (63 - b) over all bins b, or 0. Eight outer peaks in bin 63 give
+L = 8, eight in bin 62 give 7, and eight in bin 56 give 1. The caps set both
 ranges: 16 inner peaks from each of the four partitions leave at most 63
-ahead of the last one, and a partition keeps at most 8 outer peaks. Run B02
-measured these directed events:
+ahead of the last one, and a partition keeps at most 8 outer peaks. The
+latency run checks the rule on every directed event, and runs B02 and R18
+measured these:
 
-==================================================  =======
-event                                               latency
-==================================================  =======
-first inner peak checked matches                    87
-one inner peak without a match ahead                88
-16 ahead (the full store of partition 0)            103
-63 ahead, 8 outer peaks of partition 3 in bin 63    158
-==================================================  =======
+======================================================  =======
+event                                                   latency
+======================================================  =======
+first inner peak checked matches                        87
+one inner peak without a match ahead                    88
+16 ahead (the full store of partition 0)                103
+63 ahead, 8 outer peaks of partition 3 in bin 63        158
+none ahead, 8 outer peaks of partition 3 in bin 62      94
+======================================================  =======
 
 The specification's limit of 90 cycles therefore holds only while U + L is
 at most 3. The worst legal case takes 158 cycles, 68 over the limit, and the
-block does not meet the limit for such events. Both rates are set by the
-architecture that the specification describes (one inner peak a cycle in the
-pairing, one peak a cycle on each peak port), so a pairing that checked more
-inner peaks a cycle would still take 95 cycles for eight outer peaks in
-bin 63. The bench's isolated events
-(two kinks and some noise at tolerance 31) took 87 cycles in the same run.
+block does not meet the limit for such events. The peak ports set a bound
+that no pairing can beat: when one partition keeps all 16 inner peaks in
+bins 62 and 63 and only the last of them matches, that peak cannot reach
+the pairing before about 92 cycles after ``stub_last``, since the port
+carries one peak a cycle, however many inner peaks the pairing checks a
+cycle. The bench's isolated events (two kinks and some noise at
+tolerance 31) took 87 cycles in the same run.
 
 Control and status
 ------------------

@@ -266,15 +266,26 @@ cycles earlier. A full backlog of 64 entries can add up to 64 cycles, and we
 count that as contention.
 
 The table holds only when the first inner peak that the pairing checks has
-a match. Inner peaks are checked one a cycle, partition 0 first and each
-partition in scan order, so every inner peak without a match ahead of the
-first matched one adds a cycle, and so does every outer peak that a
-partition keeps in bin 63, since it holds back the outer list. With the
-caps of 16 inner and 8 outer peaks a partition, the worst legal event takes
-87 + 63 + 8 = 158 cycles, 68 over the budget. The block meets the 90-cycle
-budget only while at most three such peaks come first. The Ankaa-KF
-interface, section "Latency", gives the rule and the directed events that
-measure it (run B02).
+a match and no partition still has outer peaks to send when its scan ends.
+Inner peaks are checked one a cycle, partition 0 first and each partition
+in scan order, so every inner peak without a match ahead of the first
+matched one adds a cycle. A partition sends one outer peak a cycle, so
+outer peaks found in the last few bins hold back its done beat, and with
+it the outer list. With the caps of 16 inner and 8 outer peaks a partition,
+the worst legal event takes 87 + 63 + 8 = 158 cycles, 68 over the budget.
+The block meets the 90-cycle budget only while the two terms together are
+at most 3. The Ankaa-KF interface, section "Latency", gives the rule and the
+directed events that measure it (runs B02 and R18).
+
+The limit cannot be met for every legal event within the plan's rates,
+whatever the pairing does. The peak ports carry one peak a cycle, so when
+one partition keeps its 16 inner peaks in bins 62 and 63 and only the last
+of them matches, that peak cannot reach the pairing before about 92 cycles
+after ``stub_last``. Checking more inner peaks a cycle, or holding the inner peaks
+in a list and streaming the outer peaks through it, would need two to five
+times the pairing's comparators and would not fit its frozen box, and it
+would still leave this case near 100 cycles. Design review item DR-13 lists
+the changes that were examined.
 
 The block takes one event every 648 cycles. The banks are busy for at most
 512 votes plus 64 scan operations, 576 cycles, which leaves 72 cycles in every

@@ -780,11 +780,16 @@ module ankaa_kf_tb;
 
   // Directed latency events: inner peaks without a match ahead of the first
   // matched one in the pairing's check order, the bin of the matched kink,
-  // and the outer peaks in the last bin of the kink's partition
-  localparam int LATENCY_CASES = 4;
-  localparam int CASE_AHEAD [LATENCY_CASES] = '{0, 1, 16, 63};
-  localparam int CASE_KINK_BIN [LATENCY_CASES] = '{56, 56, 56, BINS - 1};
-  localparam int CASE_LATE_OUTER [LATENCY_CASES] = '{0, 0, 0, OUTER_CAP};
+  // and late outer peaks of the last partition with their bin
+  localparam int LATENCY_CASES = 5;
+  localparam int CASE_AHEAD [LATENCY_CASES] = '{0, 1, 16, 63, 0};
+  localparam int CASE_KINK_BIN [LATENCY_CASES] = '{56, 56, 56, BINS - 1, 56};
+  localparam int CASE_LATE_OUTER [LATENCY_CASES] = '{0, 0, 0, OUTER_CAP, OUTER_CAP};
+  localparam int CASE_LATE_BIN [LATENCY_CASES] = '{BINS - 1, BINS - 1, BINS - 1, BINS - 1, BINS - 2};
+
+  // Latency of a directed event with no unmatched inner peak ahead and no
+  // outer backlog (Ankaa-KF interface, section "Latency")
+  localparam int BASE_LATENCY = 87;
 
   // Latency: isolated events with candidates, then the directed events
   task automatic test_latency();
@@ -816,16 +821,19 @@ module ankaa_kf_tb;
     for (int i = 0; i < LATENCY_CASES; i++) begin
       EventBuilder builder;
       int ahead;
-      int late;
-      if (!build_directed(CASE_AHEAD[i], CASE_KINK_BIN[i], CASE_LATE_OUTER[i], builder, ahead, late)) begin
+      int backlog;
+      if (!build_directed(CASE_AHEAD[i], CASE_KINK_BIN[i], CASE_LATE_OUTER[i], CASE_LATE_BIN[i],
+                          builder, ahead, backlog)) begin
         fail($sformatf("bench: no event found with %0d unmatched inner peaks ahead of the first match", CASE_AHEAD[i]));
         continue;
       end
       builder.shuffle();
       send_event(builder, 250);
       wait_events();
-      $display("bench: %0d unmatched inner peaks ahead of the first match, %0d outer peaks in the last bin, latency %0d cycles",
-               ahead, late, last_latency);
+      $display("bench: %0d unmatched inner peaks ahead of the first match, %0d outer peaks in bin %0d, outer backlog %0d, latency %0d cycles",
+               ahead, CASE_LATE_OUTER[i], CASE_LATE_BIN[i], backlog, last_latency);
+      if (last_latency != BASE_LATENCY + ahead + backlog)
+        fail($sformatf("latency %0d cycles, where %0d + %0d + %0d are due", last_latency, BASE_LATENCY, ahead, backlog));
       wait_cycles(100);
     end
     latency_on = 0;
@@ -854,22 +862,36 @@ module ankaa_kf_tb;
   endfunction
 
   // Position of the first matched inner peak in the pairing's check order
-  // (partition, bin, column), or -1 without a candidate. Also the most
-  // outer peaks that one partition keeps in the last bin.
-  function automatic int matched_position(EventBuilder builder, output int late);
+  // (partition, bin, column), or -1 without a candidate. Also the outer
+  // backlog: the most outer peaks that one partition's port still holds
+  // after its last scan step, and the kept outer peaks of a partition in
+  // one bin.
+  function automatic int matched_position(EventBuilder builder, int part, int bin,
+                                          output int backlog, output int kept);
     EventInput trial = new();
     EventResult result;
     trial.inner = builder.inner;
     trial.outer = builder.outer;
     result = model.run(cfg, trial);
-    late = 0;
+    backlog = 0;
+    kept = 0;
     for (int p = 0; p < PARTS; p++) begin
+      int from_bin [BINS];
       int count = 0;
+      for (int b = 0; b < BINS; b++)
+        from_bin[b] = 0;
       for (int e = OUTER_CAP * p; e < OUTER_CAP * (p + 1); e++)
-        if (result.outer_valid[e] && result.outer_list[e].bin == BINS - 1)
-          count++;
-      if (count > late)
-        late = count;
+        if (result.outer_valid[e]) begin
+          for (int b = 0; b <= int'(result.outer_list[e].bin); b++)
+            from_bin[b]++;
+          if (p == part && result.outer_list[e].bin == bin)
+            kept++;
+        end
+      for (int b = 0; b < BINS; b++)
+        if (from_bin[b] - (BINS - 1 - b) > count)
+          count = from_bin[b] - (BINS - 1 - b);
+      if (count > backlog)
+        backlog = count;
     end
     if (result.candidates.size() == 0)
       return -1;
@@ -883,22 +905,23 @@ module ankaa_kf_tb;
   // The kink sits in the partition that holds the match. Every partition
   // ahead of it gets a full inner store of single inner tracks, and its own
   // partition gets the rest below the kink's bin.
-  function automatic bit build_directed(int ahead, int kink_bin, int late_outer, output EventBuilder builder,
-                                        output int found, output int late);
+  function automatic bit build_directed(int ahead, int kink_bin, int late_outer, int late_bin,
+                                        output EventBuilder builder, output int found, output int backlog);
     int part = ahead / INNER_CAP < PARTS ? ahead / INNER_CAP : PARTS - 1;
     int top_bin = kink_bin - CLEAR_BINS;
+    int kept;
     for (int attempt = 0; attempt < 40; attempt++) begin
       int columns [$];
       builder = new_event();
       for (int k = 0; k < COLUMNS; k++)
         columns.push_back(COLUMNS * part + k);
       if (!builder.add_kink(kink_bin, kink_bin, 0, BINS - 1, columns)
-          || matched_position(builder, late) != 0)
+          || matched_position(builder, PARTS - 1, late_bin, backlog, kept) != 0)
         continue;
 
-      for (int k = 0; k < COLUMNS && late < late_outer; k++)
-        if (builder.add_track(COLUMNS * part + k, BINS - 1, 1, 3'b111))
-          void'(matched_position(builder, late));
+      for (int k = 0; k < COLUMNS && kept < late_outer; k++)
+        if (builder.add_track(COLUMNS * (PARTS - 1) + k, late_bin, 1, 3'b111))
+          void'(matched_position(builder, PARTS - 1, late_bin, backlog, kept));
 
       // Two spare tracks fill a store even when two tracks share a cell
       for (int p = 0; p < part; p++) begin
@@ -909,14 +932,14 @@ module ankaa_kf_tb;
         end
       end
 
-      found = matched_position(builder, late);
+      found = matched_position(builder, PARTS - 1, late_bin, backlog, kept);
       for (int t = 0; t < 200 && found >= 0 && found < ahead; t++) begin
         int column = COLUMNS * part + random.range(0, COLUMNS - 1);
         int bin = random.range(0, top_bin);
         if (builder.add_track(column, bin, 0, 3'b111))
-          found = matched_position(builder, late);
+          found = matched_position(builder, PARTS - 1, late_bin, backlog, kept);
       end
-      if (found == ahead && late == late_outer)
+      if (found == ahead && kept == late_outer)
         return 1;
     end
     return 0;
