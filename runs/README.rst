@@ -62,6 +62,13 @@ R17   ankaa_kf base, 7 ps ECO     sign-off      +2.3        0           +11.8   
 R17   ankaa_kf final, 7 ps ECO    sign-off      -1.7        -1.7        --         --         --     --         `R17 <R17-extraction-scale.rst>`_
 R17   ankaa_kf base               sign-off      +3.4        0           +11.5      --         0      7,711      `R17 <R17-extraction-scale.rst>`_
 R17   ankaa_kf final              sign-off      +8.4        0           +8.8       --         0      7,709      `R17 <R17-extraction-scale.rst>`_
+R18   kf_accum base               sign-off      +1.3        0           +8.8       --         0      4,226      `R18 <R18-sram-clock-lead.rst>`_
+R18   kf_accum final              sign-off      +13.6       0           +10.4      --         0      4,321      `R18 <R18-sram-clock-lead.rst>`_
+R18   ankaa_kf base, slack only   sign-off      +0.7        0           +10.4      --         --     --         `R18 <R18-sram-clock-lead.rst>`_
+R18   ankaa_kf final, slack only  sign-off      +3.3        0           +8.8       --         --     --         `R18 <R18-sram-clock-lead.rst>`_
+R18   ankaa_kf base, first run    sign-off      --          --          --         --         --     --         `R18 <R18-sram-clock-lead.rst>`_
+R18   ankaa_kf base               sign-off      +10.1       0           +10.9      --         0      7,774      `R18 <R18-sram-clock-lead.rst>`_
+R18   ankaa_kf final              sign-off      +13.9       0           +9.0       --         0      7,772      `R18 <R18-sram-clock-lead.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
@@ -77,3 +84,5 @@ at ``u_accum3``) by layer and cause. The R13 accumulator rows give the
 worst of the four ``part_id`` contexts on the flow's own SPEF, the final one
 of R11 in context 2. The first R17 run of the base accumulator failed one
 slew item and the first of the final top failed setup (R17 gives both).
+The R18 "slack only" rows are the sign-off command's slack check on the tops
+before their ECO took the tree stage's hold buffers off the readout inputs.
