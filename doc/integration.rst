@@ -68,21 +68,21 @@ The block has its own clock trees, so the processor's tree ends at the
 ``clk`` and ``pclk`` pins. The insertion delay from each pin to the top's own
 registers is below (midpoint of early and late arrival, the flow's
 extraction, ``make clock_report`` and ``make final.clock_report`` on the
-layouts of run R17). The Liberty views carry the tree as the clock tree path
+layouts of run R18). The Liberty views carry the tree as the clock tree path
 arcs of each clock pin, with the delay as a function of the slew at the pin.
 The processor's tree must balance it against the neighbours' registers.
 
 ========  =====  ======  ===================  =========  =========
 revision  clock  corner  registers (ps)       mean (ps)  skew (ps)
 ========  =====  ======  ===================  =========  =========
-base      clk    SS      324.8 to 395.8       362.5      71.1
-base      clk    FF      194.9 to 239.8       227.4      44.9
-base      pclk   SS      122.5 to 123.7       123.2      1.1
-base      pclk   FF      70.4 to 72.2         71.5       1.8
-final     clk    SS      332.2 to 410.4       383.0      78.2
-final     clk    FF      204.5 to 268.5       240.3      64.0
-final     pclk   SS      103.0 to 105.1       104.1      2.0
-final     pclk   FF      59.3 to 61.5         60.2       2.2
+base      clk    SS      431.6 to 508.5       471.7      77.0
+base      clk    FF      266.4 to 322.5       295.5      56.0
+base      pclk   SS      110.4 to 112.7       111.5      2.3
+base      pclk   FF      63.9 to 65.4         64.6       1.5
+final     clk    SS      330.4 to 405.3       363.0      74.9
+final     clk    FF      201.0 to 245.4       224.0      44.4
+final     pclk   SS      118.0 to 119.8       118.6      1.8
+final     pclk   FF      69.5 to 71.7         70.8       2.2
 ========  =====  ======  ===================  =========  =========
 
 Some ``clk`` registers stand off the tree's balance on purpose. The
@@ -90,6 +90,16 @@ partitions' reset register ``partition_reset`` is clocked from the input of
 its leaf buffer, two read-data registers of the register file have a clock
 buffer of their own (both in flow/ankaa_kf/eco.tcl), and the routed repair
 may move the clocks of a few late registers.
+
+Inside each accumulator the SRAMs are clocked ahead of the registers, so
+that their 50 ps write hold needs no buffers on the read-merge-write path.
+The tree step asks for 40 ps. The routed trees give the SRAMs 20 to 22 ps
+at SS, and the registers on the SRAMs' leaves come early with them, so the
+registers of an accumulator spread over about 50 ps (run R18). In the base
+accumulator the tree builder made the registers later rather than the SRAMs
+earlier, so its insertion rose by about 45 ps, and the base top, which
+balances its own registers against the partitions' insertion, rose from
+362.5 to 471.7 ps at SS.
 
 The port budgets in the specification, section "Targets", count from the mean
 arrival at the port registers, which the sign-off command holds within 30 ps
@@ -163,8 +173,11 @@ output side from our ``daq_out`` pins to the serializer's capturing edge,
 its setup included. That leaves 325 ps inside the block on each side after
 the 21 ps setup uncertainty. Between the two stages the bus crosses the
 block in one cycle, and in the final revision that crossing is the top's
-worst setup path at sign-off (``u_daq.west_stage[160]`` to
-``u_daq.daq_out[160]``, +8.4 ps at SS, run R17).
+worst setup path at sign-off in run R17 (``u_daq.west_stage[160]`` to
+``u_daq.daq_out[160]``, +8.4 ps at SS). In run R18 the input side is the
+worst of both tops (``daq_in[166]`` and ``daq_in[204]`` into the first
+stage, +10.1 and +13.9 ps), where the input budget leaves hold buffers
+little room.
 
 The two stages have no reset, so the bus carries data whenever ``clk`` runs,
 also while ``rst_n`` is held low. A reset that held the bus at zero would
@@ -207,10 +220,10 @@ its whole outline, so processor signals route around it.
 The static IR drop limit of 3% per rail is shared as 1.0% in each partition
 and 2.0% at the top, measured from our M9 pins. The drop of the processor's
 grid above them comes on top of it. At the workload the block draws
-689.3 mW (base) and 690.9 mW (final) at TT (run R17), counting 1.5 mW
+695.3 mW (base) and 688.1 mW (final) at TT (run R18), counting 1.5 mW
 for each of the 64 SRAMs over their models' own power. The top's ``VSS``
-drop is 1.96% of its 2.0% share in the base revision and 1.97% in the final
-one, at ``u_accum3``. Its ``VDD`` drop is 1.40% in both. The SRAM model is typical-only, so these figures are estimates.
+drop is 1.98% of its 2.0% share in the base revision and 1.96% in the final
+one, at ``u_accum3``. Its ``VDD`` drop is 1.47% (base) and 1.39% (final). The SRAM model is typical-only, so these figures are estimates.
 
 Scan
 ----
@@ -257,26 +270,29 @@ Known limitations
 -----------------
 
 * The design is not signed off. Every partition of both revisions passes
-  the sign-off command (run R17), and both tops pass every check but the
-  latency goal, which signoff/pending lists (run R17).
+  the sign-off command (runs R17 and R18), and both tops pass every check
+  but the latency goal, which signoff/pending lists (run R18).
 * Latency is counted from ``stub_last`` to the event's first candidate,
   without contention, which means that the stub buffers are empty when
   ``stub_last`` arrives. Isolated events take 87 cycles against the limit
   of 90, but the pairing checks one inner peak a cycle, so each inner peak
-  without a match ahead of the first matched one, and each outer peak kept
-  in the last bin, adds a cycle. The bench's directed events take up to 158
-  cycles (run B02). A backlog in the stub buffers can add up to 64 cycles
-  more, and that counts as contention.
+  without a match ahead of the first matched one adds a cycle, and so does
+  each outer peak that a partition's port still holds when its scan ends.
+  The bench's directed events take up to 158 cycles (runs B02 and R18). A
+  backlog in the stub buffers can add up to 64 cycles more, and that counts
+  as contention.
 * Each bank word keeps the first two stub IDs of every layer, but peaks and
   candidates carry only the first. The second is stored and never read.
-* Setup margins are thin: +1.8 ps inside the base accumulator and +3.4 ps
-  at the base top, on the broadcast into ``u_accum0`` (run R17).
+* The setup margin inside the base accumulator is thin, +1.3 ps (run R18).
+* The base top's clock insertion delay is 471.7 ps at SS, about 110 ps more
+  than the final top's, because the base accumulator's tree came out later
+  with the SRAM clock lead (run R18).
 * The flow's extraction reads the top's long wires (the broadcast, the
   readout bus crossing) up to 12.5 ps faster than the sign-off command's,
   though its capacitance is scaled per layer to sign-off's (run R17). The
   top's ECO keeps a 13 ps setup margin for it.
-* The top's ``VSS`` drop leaves 0.03 points of its 2.0% share in the final
-  revision.
+* The top's ``VSS`` drop leaves 0.02 points of its 2.0% share in the base
+  revision and 0.04 in the final one.
 * ASAP7's extraction rules have a single RC corner, so the SPEF files of the
   three corners hold the same parasitics.
 * The SRAM model is typical-only and has no layout. Every figure that rests
