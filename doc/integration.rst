@@ -232,7 +232,7 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each
 chain runs through the top's own flops and then through ``u_accum0`` to
 ``u_accum3`` and ``u_pairing``. The chains hold 42,415 flops in all in the
 base revision and 44,111 in the final one (``make scan_shift`` and
-``make final.scan_shift`` on the layouts of run R17). Chain 15
+``make final.scan_shift`` on the layouts of run R18). Chain 15
 passes from ``clk`` flops into the APB slave's ``pclk`` flops and back
 through two lockup latches.
 
@@ -262,7 +262,7 @@ the base revision's at every level. It checks the SRAM places and
 orientations in the accumulator, the partitions' places and orientations at
 the top, every power-grid shape by layer and the partitions' supply pins,
 and the sign-off command's frozen check covers the outline and the pins. On
-the layouts of run R17 every item was equal: 16 SRAMs, 5 partitions, 45,902, 40,017 and 88,972 grid shapes in
+the layouts of run R18 every item was equal: 16 SRAMs, 5 partitions, 45,902, 40,017 and 88,972 grid shapes in
 ``kf_accum``, ``kf_pairing`` and ``ankaa_kf``, and 132 and 66 supply pin
 shapes in the two partitions.
 

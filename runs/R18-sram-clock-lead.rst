@@ -14,8 +14,8 @@ The routed final accumulator of R17 held 3,561 hold buffers (290 um2, 4.3
 points of its utilization), about a third of them on scan inputs. Its tree
 stage, rebuilt bit for bit in a scratch folder, had 2,359, and 1,980 of
 these (166 um2) led to an SRAM input within five cells, mostly through the
-merge gates (``AO332``, ``AO32``) in front of the write-data pins. The SRAM model asks
-for 50 ps of hold at its write pins, and the balanced tree clocked the
+merge gates (``AO332``, ``AO32``) in front of the write-data pins. The
+SRAM model asks for 50 ps of hold at its write pins, and the balanced tree clocked the
 SRAMs about 24 ps after the bank registers behind their clock gates::
 
   g_column[0].u_inner_bank.write_id[5]  CLK 129.9 ps, QN 168.9 ps (FF)
@@ -29,8 +29,8 @@ every path into the pin, so they also sat on the read-merge-write path from
 
 The tree step now sets a clock latency of -40 ps on the 32 SRAM clock pins
 and builds it into the tree as skew (``sram_clock_lead`` in
-``flow/kf_accum/clock.tcl``, commits b8eebb2 and 270d685). The lead takes time from
-the register-to-SRAM paths, whose worst setup slack was 240 ps (read
+``flow/kf_accum/clock.tcl``, commits b8eebb2 and 270d685). The lead takes
+time from the register-to-SRAM paths, whose worst setup slack was 240 ps (read
 address) and more, and gives it to the SRAM read paths. A scratch trial at
 60 ps built a later tree overall and more area, so 40 ps was kept. The
 routed tree gives the SRAMs a smaller lead than asked, since the registers
@@ -45,8 +45,9 @@ registers, mean                     290.6 (173.1) ps     245.7 (152.4) ps
 registers, least to most            248.7 to 301.3 ps    204.7 to 254.9 ps
 ==================================  ===================  ===================
 
-The registers' spread rose from 17.6 ps to about 50 ps at SS, since the
-early leaves also carry registers. Their port registers stay within 7.2 ps
+The final accumulator's register spread at FF rose from 17.6 ps (R17) to
+35.2 ps, and is about 50 ps at SS, since the early leaves also carry
+registers. Their port registers stay within 7.2 ps
 (base) and 4.3 ps (final) of the mean arrival in sign-off.
 
 Surplus hold buffers at the top
@@ -56,7 +57,7 @@ The partitions' new views resynthesized both tops. The first sign-off slack
 check read +0.7 ps (base) and +3.3 ps (final), on ``daq_in[78]`` and
 ``daq_in[121]`` into the first readout stage. Each ``daq_in`` bit ran
 through four to six hold buffers, 195 ps at SS on bit 78, and kept 28 to
-43 ps of hold at FF over the 8 ps margin on the routed tree, in the
+43 ps of hold slack at FF on the routed tree, against a margin of 8 ps, in the
 single-corner session and in the flow's two-corner one alike. The clock
 tree stage had added them against estimated arrivals, and the routed repair
 only adds hold buffers. The top's ECO now takes the hold buffers off every
@@ -105,11 +106,13 @@ buffer in the north-east corner) and 1.978% (VSS, 13.8 mV, at
 mutants caught (control 15 of 20).
 
 The base accumulator's tree builder met the SRAM lead by making the
-registers later rather than the SRAMs earlier: its tree stage reports
-260.6 to 308.2 ps where the final one reports 211.8 to 261.3 ps. The base
-top balances its registers against the partitions' insertion, so its own
-registers' mean arrival at SS rose from 362.5 ps (R17) to 471.7 ps. The
-final top's is 363.0 ps. The base block's power rose by 6.0 mW, 5.8 mW of
+registers later rather than the SRAMs earlier. Its tree stage, run again in
+a scratch folder without the lead, gives 240.1 to 255.5 ps with 360 clock
+buffers, and with the lead 260.6 to 308.2 ps with 602. The final one gives
+250.1 to 262.6 ps with 451 buffers without the lead and 211.8 to 261.3 ps
+with 320 with it. The base top balances its registers against the
+partitions' insertion, so its own registers' mean arrival at SS rose from
+362.5 ps (R17) to 471.7 ps. The final top's is 363.0 ps. The base block's power rose by 6.0 mW, 5.8 mW of
 it in the four accumulators.
 
 Every ``part_id`` context passes (``make context_timing``): +2.3 / +8.1 ps
@@ -141,12 +144,28 @@ peak ports alone hold the last of 16 late inner peaks to about 92 cycles.
 Design review item DR-16 keeps the result, and signoff/pending still lists
 the goal.
 
+``make signoff``
+----------------
+
+``make signoff`` then ran on the same build folder (design files of commit
+71cff53, with the fifth latency event, every layout up to date) in
+106 min 27 s, one sign-off run at a time. Every partition of both revisions
+gave SIGNOFF PASS and both tops SIGNOFF OPEN on the latency goal, and the
+record check passed at every level. The four-state check, the internal
+assertions, scan shift (42,415 and 44,111 flops on 16 chains), equivalence,
+flat timing, the ``part_id`` contexts, the clock report, the routed
+floorplan checks and the frozen floorplan (16 SRAMs, 5 partitions, 45,902,
+40,017 and 88,972 grid shapes) passed in both revisions::
+
+  not signed off: ankaa_kf(OPEN)
+  not signed off: ankaa_kf-final(OPEN)
+
 What failed along the way
 -------------------------
 
 * The first ``--record`` run of the base top was ended by the machine's
-  memory limit 3 minutes in, while both tops ran beside three simulator
-  builds. It was run again alone.
+  memory limit (its process was killed after the coverage check), while
+  both tops ran beside three simulator builds. It was run again alone.
 * The partial removal of hold buffers at the top (above).
 
 What was not done

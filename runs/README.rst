@@ -69,6 +69,7 @@ R18   ankaa_kf final, slack only  sign-off      +3.3        0           +8.8    
 R18   ankaa_kf base, first run    sign-off      --          --          --         --         --     --         `R18 <R18-sram-clock-lead.rst>`_
 R18   ankaa_kf base               sign-off      +10.1       0           +10.9      --         0      7,774      `R18 <R18-sram-clock-lead.rst>`_
 R18   ankaa_kf final              sign-off      +13.9       0           +9.0       --         0      7,772      `R18 <R18-sram-clock-lead.rst>`_
+R18   all levels, make signoff    sign-off      see R18     --          --         --         0      --         `R18 <R18-sram-clock-lead.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
