@@ -160,6 +160,9 @@ floorplan checks and the frozen floorplan (16 SRAMs, 5 partitions, 45,902,
   not signed off: ankaa_kf(OPEN)
   not signed off: ankaa_kf-final(OPEN)
 
+``make ci``, the test command, then passed on the same build folder in
+19 min 43 s.
+
 What failed along the way
 -------------------------
 
