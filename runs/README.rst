@@ -70,6 +70,11 @@ R18   ankaa_kf base, first run    sign-off      --          --          --      
 R18   ankaa_kf base               sign-off      +10.1       0           +10.9      --         0      7,774      `R18 <R18-sram-clock-lead.rst>`_
 R18   ankaa_kf final              sign-off      +13.9       0           +9.0       --         0      7,772      `R18 <R18-sram-clock-lead.rst>`_
 R18   all levels, make signoff    sign-off      see R18     --          --         --         0      --         `R18 <R18-sram-clock-lead.rst>`_
+R19   all levels, correlation     extraction    see R19     --          --         --         --     --         `R19 <R19-accumulator-margin.rst>`_
+R19   kf_accum base, ECO 5 ps     ECO           +2.4        0           --         --         0      4,227      `R19 <R19-accumulator-margin.rst>`_
+R19   kf_accum, tree trials       clock tree    see R19     --          --         --         --     --         `R19 <R19-accumulator-margin.rst>`_
+R19   partitions, both revisions  release       --          --          --         --         0      --         `R19 <R19-accumulator-margin.rst>`_
+R19   ankaa_kf, both revisions    release       --          --          --         --         0      --         `R19 <R19-accumulator-margin.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
@@ -87,3 +92,5 @@ of R11 in context 2. The first R17 run of the base accumulator failed one
 slew item and the first of the final top failed setup (R17 gives both).
 The R18 "slack only" rows are the sign-off command's slack check on the tops
 before their ECO took the tree stage's hold buffers off the readout inputs.
+The R19 ECO row is the flow's own final report on a trial layout that was
+not kept, and the R19 release rows ran on the R18 layouts.
