@@ -7,9 +7,11 @@
 # u_sequencer.mark_first into u_inner_store.g_slot[*].entry[7]), since it
 # prices cell area at the default rate. The partition has about 1,200 um2 of
 # free row area, so area is priced at 10 % of area for 1 % of the period.
-# The setup margin of 1 ps is the most by which the flow's scaled extraction
-# read more slack than sign-off's on the partition's worst paths
-# (runs/R13-extraction.rst).
+# The setup margin of 1 ps was the most by which the flow's scaled
+# extraction read more slack than sign-off's on the partition's worst paths
+# in R13. The R18 layouts show up to 4.7 ps, but a 5 ps margin moved the
+# base revision's worst path by only 0.1 ps, since it is a ripple-carry
+# adder that sizing cannot shorten (runs/R19-accumulator-margin.rst).
 eco_routed_timing $rules 1 $hold_margin 10
 
 # The scan enable tree is judged for slew on the routed wires with scan_en
