@@ -270,8 +270,9 @@ Known limitations
 -----------------
 
 * The design is not signed off. Every partition of both revisions passes
-  the sign-off command (runs R17 and R18), and both tops pass every check
-  but the latency goal, which signoff/pending lists (run R18).
+  the sign-off command (runs R17 and R18, and its release runs in R19), and
+  both tops pass every check but the latency goal, which signoff/pending
+  lists (runs R18 and R19).
 * Latency is counted from ``stub_last`` to the event's first candidate,
   without contention, which means that the stub buffers are empty when
   ``stub_last`` arrives. Isolated events take 87 cycles against the limit
@@ -290,7 +291,9 @@ Known limitations
 * The flow's extraction reads the top's long wires (the broadcast, the
   readout bus crossing) up to 12.5 ps faster than the sign-off command's,
   though its capacitance is scaled per layer to sign-off's (run R17). The
-  top's ECO keeps a 13 ps setup margin for it.
+  top's ECO keeps a 13 ps setup margin for it. On the R18 layouts those
+  wires are no longer among the top's worst paths, whose largest gap is
+  4.5 ps (run R19).
 * The top's ``VSS`` drop leaves 0.02 points of its 2.0% share in the base
   revision and 0.04 in the final one.
 * ASAP7's extraction rules have a single RC corner, so the SPEF files of the
