@@ -165,7 +165,7 @@ $(3)/$(2)/4_groute.odb: $(3)/$(2)/4_groute.stamp | $(3)/$(2)/3_place.odb
 
 # Clock tree, with repair at the slow and fast corners
 $(3)/$(2)/5_cts.stamp: FORCE $(3)/$(2)/3_place.stamp
-	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/cts.tcl flow/common.tcl flow/report.tcl \
+	$$(call stamp,$$@,$(3)/$(2)/3_place.stamp flow/stages/cts.tcl flow/common.tcl flow/report.tcl flow/scan_leaf_order.tcl \
 	  flow/$(2)/setup.tcl flow/$(2)/clock.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc \
 	  $(pnr_inputs),$(ROUTE_THREADS))
 

@@ -17,6 +17,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # SRAM read paths (runs/R18-sram-clock-lead.rst).
 set sram_clock_lead 40
 
+# The scan chains are stitched again along the tree's leaves. Stitched by
+# location alone, 1,129 of their 4,767 links took 1,536 hold buffers in the
+# base revision, every one between two leaves (runs/R19-accumulator-margin.rst).
+set scan_order_by_leaf 1
+
 # The tree keeps its skew within this bound rather than spending it on
 # timing, since the port registers must stand within 30 ps of the mean.
 set clock_max_skew 20

@@ -20,6 +20,11 @@ if {[info exists sram_clock_lead]} {
 }
 build_clock_tree [lindex $clock_buffers end] $clock_buffers $clock_max_skew [llength $lead_pins]
 
+# Scan chains along the tree's leaves, where the level asks for it
+if {[info exists scan_order_by_leaf]} {
+  source flow/scan_leaf_order.tcl
+}
+
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $sdc
