@@ -81,6 +81,38 @@ foreach port [get_ports daq_in*] {
   }
 }
 puts "hold buffers taken out of daq_in: [llength $taken]"
+
+# The readout and scan outputs took the same padding between their last
+# stage and the port buffers. After the accumulators' scan chains were
+# stitched along their leaves, the final top's routed repair stopped at
+# -0.8 ps of setup on daq_out[223], behind two hold buffers of 75 ps at SS,
+# and then at -0.1 ps on scan_out[12], behind six, while sign-off gave every
+# output 68 ps of hold or more at FF (run R20). These buffers come out too,
+# and step 4 pads again where the routed clock needs it; the hold of a scan
+# output is the same path in both modes.
+set taken_out 0
+foreach port [get_ports {daq_out* scan_out*}] {
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $loads] > 1 || [llength $drivers] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {![string match hold* [get_full_name $cell]] && ![string match output* [get_full_name $cell]]} {
+      break
+    }
+    lappend rerouted [get_full_name $net]
+    if {[string match hold* [get_full_name $cell]]} {
+      lappend taken $cell
+      incr taken_out
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  lappend rerouted [get_full_name $net]
+}
+puts "hold buffers taken out of daq_out and scan_out: $taken_out"
 if {[llength $taken]} {
   remove_buffers {*}[lmap cell $taken { get_full_name $cell }]
 }
