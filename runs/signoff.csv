@@ -1,62 +1,62 @@
 name,figure,value
 ankaa_kf,bench_event_cycles,648
 ankaa_kf,bench_latency_cycles,158
-ankaa_kf,cell_area_um2,7773.62
+ankaa_kf,cell_area_um2,7666.18
 ankaa_kf,core_area_um2,84986.5
 ankaa_kf,die_area_um2,86306.1
 ankaa_kf,excepted_endpoints,720
 ankaa_kf,exceptions,22
-ankaa_kf,hold_slack_ns,0.010905
+ankaa_kf,hold_slack_ns,0.00382
 ankaa_kf,max_delays_ns,0.693
 ankaa_kf,period_ns,0.693
-ankaa_kf,power_mw,695.304
-ankaa_kf,setup_slack_ns,0.010055
-ankaa_kf,synth_cells,36334
+ankaa_kf,power_mw,694.4
+ankaa_kf,setup_slack_ns,0.015314
+ankaa_kf,synth_cells,36699
 ankaa_kf,timed_endpoints,51116
-ankaa_kf,wire_length_um,557254
+ankaa_kf,wire_length_um,551911
 ankaa_kf-final,bench_event_cycles,648
 ankaa_kf-final,bench_latency_cycles,158
-ankaa_kf-final,cell_area_um2,7771.81
+ankaa_kf-final,cell_area_um2,7612.41
 ankaa_kf-final,core_area_um2,84986.5
 ankaa_kf-final,die_area_um2,86306.1
 ankaa_kf-final,excepted_endpoints,720
 ankaa_kf-final,exceptions,22
-ankaa_kf-final,hold_slack_ns,0.009001
+ankaa_kf-final,hold_slack_ns,0.010002
 ankaa_kf-final,max_delays_ns,0.693
 ankaa_kf-final,period_ns,0.693
-ankaa_kf-final,power_mw,688.053
-ankaa_kf-final,setup_slack_ns,0.013888
-ankaa_kf-final,synth_cells,37213
+ankaa_kf-final,power_mw,687.432
+ankaa_kf-final,setup_slack_ns,0.021052
+ankaa_kf-final,synth_cells,36349
 ankaa_kf-final,timed_endpoints,51180
-ankaa_kf-final,wire_length_um,556796
+ankaa_kf-final,wire_length_um,540505
 kf_accum,bench_event_cycles,648
 kf_accum,bench_latency_cycles,158
-kf_accum,cell_area_um2,4226.32
+kf_accum,cell_area_um2,4114.97
 kf_accum,core_area_um2,10431.1
 kf_accum,die_area_um2,10947.1
 kf_accum,excepted_endpoints,0
 kf_accum,exceptions,2
-kf_accum,hold_slack_ns,0.008848
+kf_accum,hold_slack_ns,0.01229
 kf_accum,period_ns,0.693
-kf_accum,power_mw,164.953
-kf_accum,setup_slack_ns,0.001287
+kf_accum,power_mw,164.917
+kf_accum,setup_slack_ns,0.00147
 kf_accum,synth_cells,21338
 kf_accum,timed_endpoints,21698
-kf_accum,wire_length_um,279419
+kf_accum,wire_length_um,284152
 kf_accum-final,bench_event_cycles,648
 kf_accum-final,bench_latency_cycles,158
-kf_accum-final,cell_area_um2,4321.38
+kf_accum-final,cell_area_um2,4264.69
 kf_accum-final,core_area_um2,10431.1
 kf_accum-final,die_area_um2,10947.1
 kf_accum-final,excepted_endpoints,0
 kf_accum-final,exceptions,2
-kf_accum-final,hold_slack_ns,0.010447
+kf_accum-final,hold_slack_ns,0.009647
 kf_accum-final,period_ns,0.693
-kf_accum-final,power_mw,163.297
-kf_accum-final,setup_slack_ns,0.013616
+kf_accum-final,power_mw,163.332
+kf_accum-final,setup_slack_ns,0.018341
 kf_accum-final,synth_cells,22942
 kf_accum-final,timed_endpoints,23396
-kf_accum-final,wire_length_um,224944
+kf_accum-final,wire_length_um,231987
 kf_pairing,bench_event_cycles,648
 kf_pairing,bench_latency_cycles,158
 kf_pairing,cell_area_um2,8318.55
