@@ -75,6 +75,10 @@ R19   kf_accum base, ECO 5 ps     ECO           +2.4        0           --      
 R19   kf_accum, tree trials       clock tree    see R19     --          --         --         --     --         `R19 <R19-accumulator-margin.rst>`_
 R19   partitions, both revisions  release       --          --          --         --         0      --         `R19 <R19-accumulator-margin.rst>`_
 R19   ankaa_kf, both revisions    release       --          --          --         --         0      --         `R19 <R19-accumulator-margin.rst>`_
+R20   kf_accum base               sign-off      +1.5        0           +12.3      --         0      4,115      `R20 <R20-scan-leaf-order.rst>`_
+R20   kf_accum final              sign-off      +18.3       0           +9.6       --         0      4,265      `R20 <R20-scan-leaf-order.rst>`_
+R20   ankaa_kf base               sign-off      +15.3       0           +3.8       --         0      7,666      `R20 <R20-scan-leaf-order.rst>`_
+R20   ankaa_kf final              sign-off      +21.1       0           +10.0      --         0      7,612      `R20 <R20-scan-leaf-order.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
