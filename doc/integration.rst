@@ -270,9 +270,10 @@ Known limitations
 -----------------
 
 * The design is not signed off. Every partition of both revisions passes
-  the sign-off command (runs R17 and R18, and its release runs in R19), and
+  the sign-off command (runs R18 and R20, and its release runs in R19), and
   both tops pass every check but the latency goal, which signoff/pending
-  lists (runs R18 and R19).
+  lists (runs R19 and R20). Flat timing of the base revision misses hold by
+  0.015 ps on ``daq_in[47]`` (run R20, listed).
 * Latency is counted from ``stub_last`` to the event's first candidate,
   without contention, which means that the stub buffers are empty when
   ``stub_last`` arrives. Isolated events take 87 cycles against the limit
@@ -284,7 +285,8 @@ Known limitations
   as contention.
 * Each bank word keeps the first two stub IDs of every layer, but peaks and
   candidates carry only the first. The second is stored and never read.
-* The setup margin inside the base accumulator is thin, +1.3 ps (run R18).
+* The setup margin inside the base accumulator is thin, +1.5 ps, and so is
+  the final revision's flat setup, +0.1 ps (run R20).
 * The base top's clock insertion delay is 471.7 ps at SS, about 110 ps more
   than the final top's, because the base accumulator's tree came out later
   with the SRAM clock lead (run R18).
