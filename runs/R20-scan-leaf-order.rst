@@ -119,8 +119,15 @@ The project's own scripts on these layouts:
 * The routed floorplan checks pass (utilization 63.4% and 65.6% in the
   accumulators, SLVT 2.0%).
 
-``make signoff`` on this build had not finished when this record was
-written.
+``make signoff`` then ran on the same build folder (design files of
+commit a09f865) in 81 min 43 s. Every partition of both revisions gave
+SIGNOFF PASS and both tops SIGNOFF OPEN on the latency goal, the record
+check passed at every level, and the four-state check, the internal
+assertions, scan shift, equivalence, the ``part_id`` contexts, the clock
+report and the routed floorplan checks passed in both revisions. It ended::
+
+  not signed off: ankaa_kf(OPEN) flat_timing
+  not signed off: ankaa_kf-final(OPEN)
 
 What was not done
 -----------------
