@@ -62,7 +62,8 @@ Clocks
 ``clk`` is the core clock (693 ps) and ``pclk`` the APB clock (10 ns) from
 the board controller. In functional mode the two are asynchronous and need no
 phase relation, because the only crossing between them is the APB handshake
-inside the block.
+inside the block. The core does not need ``pclk``, which may stop while no
+access is pending.
 
 The block has its own clock trees, so the processor's tree ends at the
 ``clk`` and ``pclk`` pins. The insertion delay from each pin to the top's own

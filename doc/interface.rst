@@ -80,8 +80,10 @@ without stubs, and the stubs in that cycle belong to the event it ends.
 ``stub_event`` is sampled in that cycle and becomes the event's tag. The next
 event's stubs may start in the following cycle.
 
-The router sends one event every 648 cycles, with at most 512 stubs a stream
-in an event. Within these rules nothing is lost. Beyond them:
+The router sends one event in every 648-cycle slot, with at most 512 stubs a
+stream. An event's stubs and its ``stub_last`` may fall anywhere in its slot,
+so two ``stub_last`` beats can be one cycle apart. Within these rules nothing
+is lost. Beyond them:
 
 * A 513th and later stub of a stream in one event is dropped. Every stub
   that reaches the input register counts toward the 512, taken or not, and
@@ -92,6 +94,9 @@ in an event. Within these rules nothing is lost. Beyond them:
   80) is dropped, and that event's stubs join the next event.
 * Every stub is dropped while the block is not accepting events (see ENABLE
   below).
+
+Where the 78-entry test and the 64-cycle hold fall is free to within a few
+cycles. The counters count exactly the stubs and ends turned away.
 
 Dropped stubs are counted in ``DROP_INNER`` and ``DROP_OUTER``.
 ``DROP_EVENTS`` counts every ``stub_last`` that does not end a processed
@@ -319,7 +324,7 @@ Every register returns to its reset value on a core reset.
 addr    name         access  reset        fields
 ======  ===========  ======  ===========  =====================================
 0x000   CTRL         RW      0            [0] ENABLE
-0x004   STATUS       RO      0            [0] IDLE, [1] ACCEPTING
+0x004   STATUS       RO      0x1          [0] IDLE, [1] ACCEPTING
 0x008   EVENTS       RO      0            events ended by ``cand_last``
 0x00C   DROP_INNER   RO      0            inner stubs dropped
 0x010   DROP_OUTER   RO      0            outer stubs dropped
@@ -337,8 +342,9 @@ addr    name         access  reset        fields
 0x064   MIN_DCURV    config  0            [4:0]
 ======  ===========  ======  ===========  =====================================
 
-Counters are 32 bits and wrap. "config" means read and write, with writes
-refused unless IDLE. The final revision adds the bend windows (see below).
+Counters are 32 bits and wrap. A read of a counter or of STATUS that meets a
+beat changing it returns the value before or after that beat, and the order
+is free. "config" means read and write, with writes refused unless IDLE. The final revision adds the bend windows (see below).
 
 Resets
 ------
@@ -350,31 +356,38 @@ with that clock running. A shorter ``presetn`` pulse can reset the ``clk``
 end of the handshake alone, and a pending access may then be performed
 twice.
 
-=====================================  =========================================
-event                                  outcome
-=====================================  =========================================
-``rst_n`` alone, in mid-traffic        Core state and configuration return to
-                                       reset. Events in flight are lost with no
-                                       candidate and no ``cand_last``. Stubs in
-                                       reset are dropped uncounted. The banks
-                                       run the clear pass. The readout bus
-                                       keeps passing ``daq_in`` to ``daq_out``.
-                                       APB accesses in this time are refused.
-access in the first ``pclk`` cycle     Performed. Its request is launched one
-after ``rst_n`` rises                  ``pclk`` cycle later, when the core is
-                                       out of reset.
-``presetn`` alone, in mid-traffic      The core keeps running with its
-                                       configuration. An access whose request
-                                       the ``clk`` end has taken is performed
-                                       there; one it has not seen is lost. The
-                                       slave returns ``pready`` = 0 while in
-                                       reset.
-access in the first ``pclk`` cycle     The slave is still in reset for two
-after ``presetn`` rises                ``pclk`` cycles and holds ``pready``
-                                       low; it then takes the access (setup or
-                                       access phase) and performs it.
-first stubs after ``rst_n`` rises      Dropped: ENABLE is 0 after reset.
-=====================================  =========================================
++--------------------------------------+--------------------------------------------+
+| event                                | outcome                                    |
++======================================+============================================+
+| ``rst_n`` alone, in mid-traffic      | Core state and configuration return to     |
+|                                      | reset. Candidates can still leave for      |
+|                                      | three ``clk`` cycles after ``rst_n``       |
+|                                      | falls. An event whose ``cand_last`` has    |
+|                                      | not left by then is lost, though some of   |
+|                                      | its candidates may have left. Stubs in     |
+|                                      | reset are dropped uncounted. The banks run |
+|                                      | the clear pass. The readout bus keeps      |
+|                                      | passing ``daq_in`` to ``daq_out``. APB     |
+|                                      | accesses in this time are refused.         |
++--------------------------------------+--------------------------------------------+
+| access in the first ``pclk`` cycle   | Performed. Its request is launched one     |
+| after ``rst_n`` rises (setup phase   | ``pclk`` cycle later, when the core is out |
+| sampled at the second ``pclk`` edge  | of reset.                                  |
+| after the release)                   |                                            |
++--------------------------------------+--------------------------------------------+
+| ``presetn`` alone, in mid-traffic    | The core keeps running with its            |
+|                                      | configuration. An access whose request the |
+|                                      | ``clk`` end has taken is performed there.  |
+|                                      | One it has not seen is lost. The slave     |
+|                                      | returns ``pready`` = 0 while in reset.     |
++--------------------------------------+--------------------------------------------+
+| access in the first ``pclk`` cycle   | The slave is still in reset for two        |
+| after ``presetn`` rises (setup phase | ``pclk`` cycles and holds ``pready`` low.  |
+| sampled at the second ``pclk`` edge  | It then takes the access (setup or access  |
+| after the release)                   | phase) and performs it.                    |
++--------------------------------------+--------------------------------------------+
+| first stubs after ``rst_n`` rises    | Dropped: ENABLE is 0 after reset.          |
++--------------------------------------+--------------------------------------------+
 
 Readout bus
 -----------

@@ -511,10 +511,10 @@ Sizes and the sizing parameter
 ------------------------------
 
 The package parameter ``COLUMNS`` sets the curvature columns per accumulator.
-It may range from 4 to 10 and is 8 here. It sets the curvature resolution,
-not the throughput, because every column votes in parallel. Each column adds
-two SRAMs and a vote pipeline, and column fields are ``clog2(4 * COLUMNS)``
-bits wide.
+It may range from 5 to 8, where the candidate's fields fill its 96 bits, and
+is 8 here. It sets the curvature resolution, not the throughput, because
+every column votes in parallel. Each column adds two SRAMs and a vote
+pipeline, and column fields are ``clog2(4 * COLUMNS)`` bits wide.
 
 =================================  ====================  ====================  ======
 level                              planned (base)        planned (final)       SRAMs

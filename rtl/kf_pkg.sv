@@ -1,7 +1,7 @@
 // Shared sizes and formats
 package kf_pkg;
 
-  // Sizing parameter: curvature columns per accumulator partition (4 to 10)
+  // Sizing parameter: curvature columns per accumulator partition (5 to 8)
   localparam int COLUMNS = 8;
 
   // Final revision: bend windows in every bank's vote path
