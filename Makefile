@@ -301,9 +301,10 @@ final.ir_maps:
 
 # ---------------------------------------------------------------------------
 # Continuous integration
-# The sign-off command judges the sources at every level, the mutants at the
-# top, and the constraints and taps of each placed level; the floorplan check
-# holds the placed designs to the floorplan and scan targets.
+# The sign-off command judges the sources of both revisions at every level,
+# coverage included, the mutants at the top, and the constraints and taps of
+# every placed level of both revisions; the floorplan check holds the placed
+# designs to the floorplan and scan targets.
 
 SIGNOFF ?= signoff
 CI = $(BUILD)/ci
@@ -326,7 +327,7 @@ ci.function:
 # The final revision's configurations, beside the base revision's mutants
 ci.function.final: final.designs
 	for level in $(levels); do \
-	  $(SIGNOFF) run signoff/$$level-final.toml --only lock,design,bench --out $(CI)/$$level-final.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level-final.toml --only lock,design,bench,coverage --out $(CI)/$$level-final.function || exit 1; \
 	done
 
 ci.mutants: ci.function
@@ -337,6 +338,7 @@ ci.flow: placed final.placed
 ci.early: ci.flow
 	for level in $(levels); do \
 	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def --out $(CI)/$$level.early || exit 1; \
+	  $(SIGNOFF) run signoff/$$level-final.toml --early $(FINAL)/$$level/3_place.def --out $(CI)/$$level-final.early || exit 1; \
 	done
 
 ci.check: ci.flow checked final.checked
