@@ -79,6 +79,7 @@ R20   kf_accum base               sign-off      +1.5        0           +12.3   
 R20   kf_accum final              sign-off      +18.3       0           +9.6       --         0      4,265      `R20 <R20-scan-leaf-order.rst>`_
 R20   ankaa_kf base               sign-off      +15.3       0           +3.8       --         0      7,666      `R20 <R20-scan-leaf-order.rst>`_
 R20   ankaa_kf final              sign-off      +21.1       0           +10.0      --         0      7,612      `R20 <R20-scan-leaf-order.rst>`_
+R21   all levels, both revisions  CI            --          --          --         --         0      --         `R21 <R21-ci-both-revisions.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
@@ -98,3 +99,5 @@ The R18 "slack only" rows are the sign-off command's slack check on the tops
 before their ECO took the tree stage's hold buffers off the readout inputs.
 The R19 ECO row is the flow's own final report on a trial layout that was
 not kept, and the R19 release rows ran on the R18 layouts.
+R21 is a CI run (``make -j2 ci``) on both revisions, with early sign-off
+and coverage on the final revision's configurations.
