@@ -8,8 +8,13 @@ source flow/$design/clock.tcl
 set rules $::env(EXTRACTION_RULES)
 
 # Constraints on the extracted wires, for the mean clock arrival of the port
-# budgets
+# budgets. The timer takes the extraction from a SPEF file, so it is written
+# and read back first. Without it the budgets counted from a register about
+# 13 ps later than the mean at FF, and the top's readout inputs, repaired to
+# 8 ps of hold here, kept 3.8 ps in sign-off (R20).
 extract_parasitics -ext_model_file $rules
+write_spef $results/6_route.spef
+read_spef $results/6_route.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -30,8 +30,12 @@ detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 # The constraints are read again on the routed wires, since the port budgets
 # count from the mean clock arrival that the SDC computes when it is read.
 # Read on the estimates of placement, the top's input budgets came out about
-# 13 ps optimistic against sign-off (runs/R13-extraction.rst).
+# 13 ps optimistic against sign-off (runs/R13-extraction.rst). The timer
+# takes the extraction from a SPEF file, so it is written and read back
+# first; without that the budgets were read on the global-route estimates.
 extract_parasitics -ext_model_file $rules
+write_spef $results/6_detailed_route.spef
+read_spef $results/6_detailed_route.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 finish_routing $rules $setup_margin $hold_margin
