@@ -69,21 +69,21 @@ The block has its own clock trees, so the processor's tree ends at the
 ``clk`` and ``pclk`` pins. The insertion delay from each pin to the top's own
 registers is below (midpoint of early and late arrival, the flow's
 extraction, ``make clock_report`` and ``make final.clock_report`` on the
-layouts of run R18). The Liberty views carry the tree as the clock tree path
+layouts of run R22). The Liberty views carry the tree as the clock tree path
 arcs of each clock pin, with the delay as a function of the slew at the pin.
 The processor's tree must balance it against the neighbours' registers.
 
 ========  =====  ======  ===================  =========  =========
 revision  clock  corner  registers (ps)       mean (ps)  skew (ps)
 ========  =====  ======  ===================  =========  =========
-base      clk    SS      431.6 to 508.5       471.7      77.0
-base      clk    FF      266.4 to 322.5       295.5      56.0
-base      pclk   SS      110.4 to 112.7       111.5      2.3
-base      pclk   FF      63.9 to 65.4         64.6       1.5
-final     clk    SS      330.4 to 405.3       363.0      74.9
-final     clk    FF      201.0 to 245.4       224.0      44.4
-final     pclk   SS      118.0 to 119.8       118.6      1.8
-final     pclk   FF      69.5 to 71.7         70.8       2.2
+base      clk    SS      365.0 to 424.0       389.0      59.0
+base      clk    FF      220.9 to 264.7       242.3      43.7
+base      pclk   SS      116.8 to 119.5       118.0      2.7
+base      pclk   FF      66.7 to 69.1         68.0       2.4
+final     clk    SS      362.6 to 430.5       398.8      67.9
+final     clk    FF      216.6 to 280.9       249.1      64.3
+final     pclk   SS      105.3 to 107.3       106.4      2.0
+final     pclk   FF      60.3 to 62.6         61.8       2.3
 ========  =====  ======  ===================  =========  =========
 
 Some ``clk`` registers stand off the tree's balance on purpose. The
@@ -98,9 +98,12 @@ The tree step asks for 40 ps. The routed trees give the SRAMs 20 to 22 ps
 at SS, and the registers on the SRAMs' leaves come early with them, so the
 registers of an accumulator spread over about 50 ps (run R18). In the base
 accumulator the tree builder made the registers later rather than the SRAMs
-earlier, so its insertion rose by about 45 ps, and the base top, which
-balances its own registers against the partitions' insertion, rose from
-362.5 to 471.7 ps at SS.
+earlier, so its insertion rose by about 45 ps, and in run R18 the base top,
+which balances its own registers against the partitions' insertion, rose
+from 362.5 to 471.7 ps at SS. In run R22 the base accumulator's registers
+still come about 45 ps later than the final one's (249.6 to 301.9 ps
+against 204.8 to 253.8 ps at SS), but the two tops lie within 10 ps of
+each other.
 
 The port budgets in the specification, section "Targets", count from the mean
 arrival at the port registers, which the sign-off command holds within 30 ps
@@ -175,10 +178,9 @@ its setup included. That leaves 325 ps inside the block on each side after
 the 21 ps setup uncertainty. Between the two stages the bus crosses the
 block in one cycle, and in the final revision that crossing is the top's
 worst setup path at sign-off in run R17 (``u_daq.west_stage[160]`` to
-``u_daq.daq_out[160]``, +8.4 ps at SS). In run R18 the input side is the
-worst of both tops (``daq_in[166]`` and ``daq_in[204]`` into the first
-stage, +10.1 and +13.9 ps), where the input budget leaves hold buffers
-little room.
+``u_daq.daq_out[160]``, +8.4 ps at SS). In run R22 the input side is the
+final top's worst path (``daq_in[222]`` into the first stage, +11.0 ps),
+where the input budget leaves hold buffers little room.
 
 The two stages have no reset, so the bus carries data whenever ``clk`` runs,
 also while ``rst_n`` is held low. A reset that held the bus at zero would
@@ -271,10 +273,9 @@ Known limitations
 -----------------
 
 * The design is not signed off. Every partition of both revisions passes
-  the sign-off command (runs R18 and R20, and its release runs in R19), and
-  both tops pass every check but the latency goal, which signoff/pending
-  lists (runs R19 and R20). Flat timing of the base revision misses hold by
-  0.015 ps on ``daq_in[47]`` (run R20, listed).
+  the sign-off command (run R22, and its release runs on the R18 layouts in
+  R19), and both tops pass every check but the latency goal, which
+  signoff/pending lists (runs R19 and R22).
 * Latency is counted from ``stub_last`` to the event's first candidate,
   without contention, which means that the stub buffers are empty when
   ``stub_last`` arrives. Isolated events take 87 cycles against the limit
@@ -286,11 +287,12 @@ Known limitations
   as contention.
 * Each bank word keeps the first two stub IDs of every layer, but peaks and
   candidates carry only the first. The second is stored and never read.
-* The setup margin inside the base accumulator is thin, +1.5 ps, and so is
-  the final revision's flat setup, +0.1 ps (run R20).
-* The base top's clock insertion delay is 471.7 ps at SS, about 110 ps more
-  than the final top's, because the base accumulator's tree came out later
-  with the SRAM clock lead (run R18).
+* Setup margins are thin inside the base accumulator (+1.3 ps) and at the
+  base top (+6.3 ps, on a register file read-data bit), run R22.
+* The tops' clock insertion delay depends on which tree the builder gives
+  the accumulators. In run R18 the base top's was 471.7 ps at SS, about
+  110 ps more than the final top's. In run R22 the two are 389.0 and
+  398.8 ps.
 * The flow's extraction reads the top's long wires (the broadcast, the
   readout bus crossing) up to 12.5 ps faster than the sign-off command's,
   though its capacitance is scaled per layer to sign-off's (run R17). The

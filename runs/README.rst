@@ -80,6 +80,11 @@ R20   kf_accum final              sign-off      +18.3       0           +9.6    
 R20   ankaa_kf base               sign-off      +15.3       0           +3.8       --         0      7,666      `R20 <R20-scan-leaf-order.rst>`_
 R20   ankaa_kf final              sign-off      +21.1       0           +10.0      --         0      7,612      `R20 <R20-scan-leaf-order.rst>`_
 R21   all levels, both revisions  CI            --          --          --         --         0      --         `R21 <R21-ci-both-revisions.rst>`_
+R22   kf_accum base               sign-off      +1.3        0           +12.3      --         0      4,116      `R22 <R22-spef-read-back.rst>`_
+R22   kf_accum final              sign-off      +18.3       0           +9.6       --         0      4,265      `R22 <R22-spef-read-back.rst>`_
+R22   kf_pairing, both revisions  sign-off      +22.6       0           +8.3       --         0      8,319      `R22 <R22-spef-read-back.rst>`_
+R22   ankaa_kf base               sign-off      +6.3        0           +11.4      --         0      7,764      `R22 <R22-spef-read-back.rst>`_
+R22   ankaa_kf final              sign-off      +11.0       0           +10.4      --         0      7,723      `R22 <R22-spef-read-back.rst>`_
 H01   all levels, both revisions  hand-off      --          --          --         --         --     --         `H01 <H01-handoff.rst>`_
 B02   ankaa_kf base RTL           bench         --          --          --         --         --     --         `B02 <B02-bench-assertions.rst>`_
 B03   kf_accum final RTL          bench         --          --          --         --         --     --         `B03 <B03-bench-survivors.rst>`_
