@@ -113,6 +113,15 @@ The project's own scripts on these layouts:
   424.0 ps (base, mean 389.0) and 362.6 to 430.5 ps (final, mean 398.8) at
   SS. In R18 the base top's mean was 471.7 ps.
 
+``make signoff`` then ran on the same build folder in 1 h 59 min. Every
+partition of both revisions gave SIGNOFF PASS and both tops SIGNOFF OPEN on
+the latency goal, the record check passed at every level, and every one of
+the project's scripts passed in both revisions, flat timing included. It
+ended::
+
+  not signed off: ankaa_kf(OPEN)
+  not signed off: ankaa_kf-final(OPEN)
+
 A ``make -j2 ci`` on the same build folder, with the flow of b1ae46e,
 passed every step in both revisions (32 min, beside the sign-off runs).
 
